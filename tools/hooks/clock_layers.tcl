@@ -1,4 +1,4 @@
-# Clock routing layers of the grade
+# Routing layers of clock and spine trunk nets
 
 # Give every clock net that drives only tree cells the grade's clock layers. The router keeps its clock
 # range for nets that reach no clock pin of a register or macro, which leaves out the nets into clock
@@ -30,3 +30,13 @@ if {[llength $tree_nets] == 0} {
 }
 set_net_routing -layers $clock_layers [get_nets $tree_nets]
 puts "clock layers: [llength $tree_nets] tree nets on $clock_layers"
+
+# Keep the spine's trunk nets on M4 and above. A 40-um trunk segment left to the lower layers zigzags
+# over M2 to M4 where the spine is crowded, and one such segment reached 76 ps at SS.
+set trunk_nets [lmap net [[ord::get_db_block] getNets] {
+  if {[string match spine_* [$net getName]] && [$net isDoNotTouch]} {$net getName} else continue
+}]
+if {[llength $trunk_nets]} {
+  set_net_routing -layers M4-$::env(MAX_ROUTING_LAYER) [get_nets $trunk_nets]
+  puts "clock layers: [llength $trunk_nets] spine trunk nets on M4-$::env(MAX_ROUTING_LAYER)"
+}
