@@ -47,3 +47,139 @@ reset-four-state:
 		fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "reset-four-state: PASS"; else echo "reset-four-state: FAIL"; exit 1; fi
+
+# Sustained workload against the specification's goals: at least 2.0 atomics taken and 2.0 returned a
+# cycle, and every park within 9 cycles. workload-entries runs it on copies of the RTL with
+# ORDER_ENTRIES at each end of its accepted range, and workload-routed on the routed netlists of both
+# levels. Each figure must be printed exactly once, and the rates from the window's counts must meet the
+# bounds too.
+#
+# Both were seen to fail with a bound set tighter than the figures, and workload-routed on a copy of
+# the bank netlist with every AND2x2 made an OR2x2, which sent L2 operations with bad opcodes from cycle 46:
+#   make workload-entries WORKLOAD_PARK_MAX=5
+#   make workload-routed WORKLOAD_TAKE_MIN=2.5
+#   sed s/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/g build/amo_bank/results/asap7/amo_bank/base/6_final.v > build/bad_bank.v
+#   make workload-routed ROUTED_BANK_NETLIST=build/bad_bank.v ROUTED_TESTS=workload
+WORKLOAD_TAKE_MIN ?= 2.0
+WORKLOAD_RETURN_MIN ?= 2.0
+WORKLOAD_PARK_MAX ?= 9
+WORKLOAD_WALL_S ?= 600
+WORKLOAD_PERIOD_NS ?= 1.25
+WORKLOAD_KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+WORKLOAD_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/salinas_amo.json"))["bench"]["files"]))')
+WORKLOAD_SIM = timeout $(WORKLOAD_WALL_S) poppy sim --timescale 1ns/1ps --top salinas_amo_tb --threads $(TOOL_THREADS) \
+	--build-threads $(TOOL_THREADS) -nospecify -Itb $(addprefix -v ,$(WORKLOAD_KIT_MODELS))
+
+# Judge one run's log with the run's exit code in status: $(call bench_verdict,LOG,LABEL)
+bench_verdict = grep -E "^(workload:|FIGURE )" $(1); grep -iE "error|fatal" $(1) | head -6; \
+	if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(1) && ! grep -q "BENCH FAIL" $(1); then \
+		echo "$(2): bench pass"; \
+	else \
+		echo "$(2): FAIL, exit $$status without a clean BENCH PASS, log in $(1)"; failed=1; \
+	fi
+
+# Hold the workload's figures and window counts in LOG to the bounds: $(call workload_figures,LOG,LABEL)
+workload_figures = awk -v label="$(2)" -v take_min=$(WORKLOAD_TAKE_MIN) -v return_min=$(WORKLOAD_RETURN_MIN) \
+	-v park_max=$(WORKLOAD_PARK_MAX) ' \
+	BEGIN { split("take_per_cycle return_per_cycle park_cycles_max", names, " "); take_min += 0; return_min += 0; park_max += 0 } \
+	$$1 == "FIGURE" { seen[$$2]++; value[$$2] = $$3 } \
+	/^workload: window of [0-9]+ cycles, [0-9]+ taken, [0-9]+ returned$$/ { window = $$4; taken = $$6; returned = $$8 } \
+	END { \
+		bad = 0; \
+		for (i = 1; i <= 3; i++) \
+			if (seen[names[i]] != 1 || value[names[i]] !~ /^[0-9]+(\.[0-9]+)?$$/) { \
+				printf "%s: FAIL, FIGURE %s printed %d times, last value \"%s\"\n", label, names[i], seen[names[i]], value[names[i]]; \
+				bad = 1; \
+			} \
+		if (window + 0 <= 0) { printf "%s: FAIL, no workload window summary\n", label; bad = 1 } \
+		if (bad) exit 1; \
+		take = value["take_per_cycle"] + 0; back = value["return_per_cycle"] + 0; park = value["park_cycles_max"] + 0; \
+		printf "%s: take %.3f and return %.3f a cycle, park at most %d cycles, %d taken and %d returned in %d cycles\n", \
+			label, take, back, park, taken, returned, window; \
+		if (take < take_min || taken / window < take_min) { printf "%s: FAIL, take under %s a cycle\n", label, take_min; bad = 1 } \
+		if (back < return_min || returned / window < return_min) { printf "%s: FAIL, return under %s a cycle\n", label, return_min; bad = 1 } \
+		if (park > park_max) { printf "%s: FAIL, park over %s cycles\n", label, park_max; bad = 1 } \
+		exit bad; \
+	}' $(1) || failed=1
+
+# Workload at each end of the accepted ORDER_ENTRIES range, on copies of the RTL in ENTRIES_DIR.
+# The sed rewrites the package that sets the parameter, and the run stops if the copy does not say
+# the new value, so a missed substitution can never run the unchanged size twice.
+ENTRIES_RTL ?= rtl
+ENTRIES_DIR ?= $(BUILD_DIR)/workload_entries
+ENTRIES_SIZES ?= 8 14
+ENTRIES_FILES = macros/fakeregfile_128x64.sv \
+	$(patsubst rtl/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/salinas_amo.json"))["files"]))'))
+
+.PHONY: workload-entries
+workload-entries:
+	@echo "workload-entries: ORDER_ENTRIES at $(ENTRIES_SIZES), RTL from $(ENTRIES_RTL)"
+	@rm -rf $(ENTRIES_DIR)
+	@mkdir -p $(ENTRIES_DIR)
+	@for file in $(WORKLOAD_BENCH_FILES) $(addprefix $(ENTRIES_RTL)/,$(ENTRIES_FILES)); do \
+		test -f $$file || { echo "workload-entries: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@test -n "$(WORKLOAD_KIT_MODELS)" || { echo "workload-entries: FAIL, no cell models in $(PLATFORM_DIR)"; exit 1; }
+	@package=$$(cd $(ENTRIES_RTL) && grep -l "^ *localparam int ORDER_ENTRIES = [0-9]*;" *.sv); \
+	test $$(echo $$package | wc -w) -eq 1 || { echo "workload-entries: FAIL, ORDER_ENTRIES set in '$$package'"; exit 1; }; \
+	failed=0; \
+	for entries in $(ENTRIES_SIZES); do \
+		copy=$(ENTRIES_DIR)/entries_$$entries; \
+		log=$$copy/workload.log; \
+		mkdir -p $$copy; \
+		cp -r $(ENTRIES_RTL) $$copy/rtl; \
+		sed -i -E "s/^( *localparam int ORDER_ENTRIES = )[0-9]+;/\1$$entries;/" $$copy/rtl/$$package; \
+		if ! grep -q "^ *localparam int ORDER_ENTRIES = $$entries;" $$copy/rtl/$$package; then \
+			echo "workload-entries: FAIL, $$copy/rtl/$$package does not set ORDER_ENTRIES to $$entries"; failed=1; continue; \
+		fi; \
+		echo "workload-entries: ORDER_ENTRIES $$entries in $$copy/rtl/$$package"; \
+		start=$$(date +%s); \
+		$(WORKLOAD_SIM) $(addprefix $$copy/rtl/,$(ENTRIES_FILES)) $(WORKLOAD_BENCH_FILES) \
+			+test=workload +period_ns=$(WORKLOAD_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		echo "workload-entries: ORDER_ENTRIES $$entries ran in $$(( $$(date +%s) - start )) s"; \
+		$(call bench_verdict,$$log,workload-entries: ORDER_ENTRIES $$entries); \
+		$(call workload_figures,$$log,workload-entries: ORDER_ENTRIES $$entries); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "workload-entries: PASS"; else echo "workload-entries: FAIL"; exit 1; fi
+
+# Workload and reset tests on the routed top with the routed bank in place of each bank macro, with
+# the kit's zero-delay cell models and the park store's model. The kit models RVT cells only, so
+# renamed copies stand in for LVT and SLVT. The testbench holds scan_en, test_mode and scan_in at 0.
+# A broken netlist spins to the testbench's watchdog, which ROUTED_MAX_CYCLES brings down to about
+# three times the longest passing run.
+ROUTED_TOP_NETLIST ?= $(BUILD_DIR)/salinas_amo/results/asap7/salinas_amo/base/6_final.v
+ROUTED_BANK_NETLIST ?= $(BUILD_DIR)/amo_bank/results/asap7/amo_bank/base/6_final.v
+ROUTED_MACRO_MODELS ?= rtl/macros/fakeregfile_128x64.sv
+ROUTED_DIR ?= $(BUILD_DIR)/workload_routed
+ROUTED_TESTS ?= workload reset_clk reset_reg reset_both
+ROUTED_MAX_CYCLES ?= 100000
+
+.PHONY: workload-routed
+workload-routed:
+	@echo "workload-routed: $(ROUTED_TOP_NETLIST) with $(ROUTED_BANK_NETLIST)"
+	@rm -rf $(ROUTED_DIR)
+	@mkdir -p $(ROUTED_DIR)/models
+	@for file in $(ROUTED_TOP_NETLIST) $(ROUTED_BANK_NETLIST) $(ROUTED_MACRO_MODELS) rtl/amo_pkg.sv $(WORKLOAD_BENCH_FILES); do \
+		test -f $$file || { echo "workload-routed: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@test -n "$(WORKLOAD_KIT_MODELS)" || { echo "workload-routed: FAIL, no cell models in $(PLATFORM_DIR)"; exit 1; }
+	@for model in $(WORKLOAD_KIT_MODELS); do \
+		for threshold in L SL; do \
+			sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" $$model \
+				> $(ROUTED_DIR)/models/$$(basename $$model | sed "s/_RVT_/_$${threshold}VT_/"); \
+		done; \
+	done
+	@failed=0; \
+	for test in $(ROUTED_TESTS); do \
+		log=$(ROUTED_DIR)/$$test.log; \
+		start=$$(date +%s); \
+		$(WORKLOAD_SIM) $$(for model in $(ROUTED_DIR)/models/*.v; do echo -v $$model; done) $(ROUTED_MACRO_MODELS) \
+			$(ROUTED_BANK_NETLIST) $(ROUTED_TOP_NETLIST) rtl/amo_pkg.sv $(WORKLOAD_BENCH_FILES) \
+			+test=$$test +period_ns=$(WORKLOAD_PERIOD_NS) +max_cycles=$(ROUTED_MAX_CYCLES) > $$log 2>&1; \
+		status=$$?; \
+		echo "workload-routed: $$test ran in $$(( $$(date +%s) - start )) s"; \
+		$(call bench_verdict,$$log,workload-routed: $$test); \
+		if [ $$test = workload ]; then $(call workload_figures,$$log,workload-routed: workload); fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "workload-routed: PASS"; else echo "workload-routed: FAIL"; exit 1; fi
