@@ -41,7 +41,7 @@ bank_views := $(addprefix $(call results,amo_bank)/,amo_bank.lef amo_bank_slow.l
 floorplan_inputs_amo_bank := $(addprefix flow/amo_bank/,config.mk pins.tcl macros.tcl strips.tcl pdn.tcl scan_swap.tcl)
 floorplan_inputs_salinas_amo := $(addprefix flow/salinas_amo/,config.mk tracks.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl) \
   $(bank_views)
-place_inputs_salinas_amo := flow/salinas_amo/spine.tcl
+place_inputs_salinas_amo := flow/salinas_amo/spine.tcl flow/salinas_amo/channels.tcl
 place_inputs = $(addprefix flow/$(1)/,place.mk place.tcl scan_stitch.tcl) $(place_inputs_$(1)) flow/common/scan_chains.tcl \
   flow/common/write_placed.tcl
 
@@ -91,7 +91,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Clock tree, routing and GDS of a level
-route_inputs = flow/$(1)/route.mk flow/$(1)/cts.tcl flow/common/cts_repair.tcl tools/hooks/clock_layers.tcl
+route_inputs = flow/$(1)/route.mk flow/$(1)/cts.tcl flow/common/cts_repair.tcl flow/common/gated_trees.tcl tools/hooks/clock_layers.tcl
 final_inputs = flow/common/gds_without_dates.py
 final_inputs_salinas_amo := $(call results,amo_bank)/6_final.gds
 

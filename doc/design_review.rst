@@ -8,7 +8,9 @@ budgets, and reported only faults that they could show with a failing case
 S5), also by reading and not by simulation. The protocol models then gave six
 counterexamples, C1, C2 and C6 in the message model and C3 to C5 in the
 pipeline model, and the placement of the bank and the top found one more
-case (P1). The fixes below are part of the Salinas-AMO specification and
+case (P1). The later move of the top's north and south ports over the
+channels changed the floorplan, and had the same review by reading, against
+the requirements and the changed plan (F1 to F7). The fixes below are part of the Salinas-AMO specification and
 interface. The last column names the testbench runs (``+test=NAME``), models
 and checks that cover each case, or says plainly what is not covered yet.
 
@@ -241,6 +243,68 @@ and checks that cover each case, or says plainly what is not covered yet.
        (75.6 um), and the die is 577.152 by 246.78 um.
      - floorplan check, in CI for the bank, and from the Makefile for the
        top's die and spine
+   * - F1
+     - The pin placer snaps an M7 pin to the first free track of each group
+       of three, x = 0.080 + 0.192k um. The changed plan counted both free
+       tracks, 70 a channel, but only 35 are left over 7.08 um once the VDD
+       straps' tracks go, against 46 south-west pins. ``csr_wdata[31]``
+       landed at x = 147.152 um over ``u_bank2``, the placement stopped, and
+       six pins landed on strap tracks.
+     - serious
+     - Pins take the first free track of each group only, leaving out the
+       straps' tracks, over the channel less 0.3 um (45 tracks). The south
+       groups are 44, 38 and 40 pins. The pin script stops when a pin leaves
+       its track, and the floorplan check fails a signal pin on a strap's
+       track.
+     - top floorplan check and route-6 of the top (closure record)
+   * - F2
+     - The tree builder's first buffer of ``clk`` stood at the spine, 88 um
+       from the pin, with nothing between, and the setup report of
+       signoff-3 shows 41.8 ps on the port's 8.3 fF against the 40-ps
+       clock limit.
+     - medium
+     - With rows in the channels the tree builder puts the first buffer of
+       each clock in the channel's top row (``clkbuf_0_clk`` at
+       y = 245.8 um, ``clkbuf_0_reg_clk`` at y = 2.9 um). No chain is added.
+     - electrical check of route-6 of the top, clock slew at SS
+   * - F3
+     - The port chains gave three repeaters to each of the 44 unread inputs
+       (``csr_addr[1:0]``, ``csr_wdata[31:2]``, ``mmu_notice[11:0]``): 132
+       cells driving nothing, and the allow list of unread inputs would no
+       longer hold.
+     - medium
+     - A port whose net has no load once the port buffer is gone gets no
+       chain, and that buffer is removed.
+     - route-6 of the top (``44 unread inputs left without``), structure
+       check of the top's sign-off
+   * - F4
+     - The notice path, 1250 - 680 - 30 = 540 ps to the notice registers,
+       gains about 100 ps in three stages and up to 50 ps along the spine
+       from the middle channel.
+     - none
+     - Not a fault: about 220 ps are left, and the compare is in the next
+       cycle.
+     - setup at SS in the top's sign-off
+   * - F5
+     - Hold at FF on the north and south inputs and on ``scan_in`` and
+       ``scan_en`` with the chains.
+     - none
+     - Not a fault: the chains add at least 31 ps of least delay.
+     - hold at FF in the top's sign-off, both modes
+   * - F6
+     - IR drop of a channel row fed by the channel's one M5 strap pair:
+       about 120 ohm to the far end of a row, and at most 11 uA a rail for
+       a clock buffer, 1.4 mV of the top's 10.5 mV.
+     - none
+     - Not a fault.
+     - ir check of the top's sign-off
+   * - F7
+     - The scan ports move to the east channel, so chain 16's ends move
+       about 150 um east, with 16 more wires across the spine's middle.
+     - none
+     - Not a fault: 0.7% more wires there, and the longest shift input path
+       is about 935 ps against 1,220 ps.
+     - scan-shift simulation and shift mode of the top's sign-off
 
 The message and pipeline models are described in the Salinas-AMO protocol
 models.

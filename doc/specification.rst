@@ -789,6 +789,14 @@ holds 280 M3 and 210 M5 tracks. The core starts on the 0.432 um grid, with
 edge margins of 0.432 um on the west and east and 0.27 um on the south and
 north.
 
+Each channel has standard-cell rows 6.08 um wide over its full height. The
+rows stop 2 um from each bank, where the top grid's halo about the bank
+ends, so that every row lies under the grid and has its rails fed. A row
+holds about 110 sites. The rows carry the buffers and repeaters of the north
+and south ports and the first stages of the ``clk`` and ``reg_clk`` trees.
+One M5 strap of the top grid runs down each channel's rows (x = 142.032,
+287.832 and 433.632 um), and the M6 straps cross them every 5.4 um.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -807,11 +815,19 @@ north.
      - y = 85.59 to 161.19 um
    * - north row, lower left y of the outline
      - 161.19 um
-   * - middle channel
-     - x = 283.536 to 293.616 um
+   * - channels
+     - x = 136.944 to 147.024, 283.536 to 293.616 and 430.128 to 440.208 um
+   * - channel rows
+     - 2 um inside each channel, 6.08 um wide
 
 Pins
 ~~~~
+
+Slice and L2 ports enter the spine from its ends. The north and south ports
+stand over the channels on M7, on the first free track of each group of three
+(the one that the pin placer snaps to), leaving out the tracks of the supply
+straps, spread evenly over the channel less 0.3 um at each bank. A channel
+has 45 such tracks, and the fullest, the south-west one, uses 44 of them.
 
 .. list-table::
    :header-rows: 1
@@ -830,20 +846,34 @@ Pins
      - 308
      - within the spine, on M4 and M6
    * - north
-     - ``mmu_valid``, ``mmu_notice``
-     - 65
-     - above the west end of the spine, on free M7 tracks, reaching the
-       spine over the north-west bank
+     - ``mmu_valid``, ``mmu_notice[31:0]``
+     - 33
+     - over the west channel, on M7
    * - north
-     - ``clk``
-     - 1
-     - at the middle channel
+     - ``mmu_notice[63:32]``, ``clk``
+     - 33
+     - over the middle channel, on M7, with ``clk`` at its middle
    * - south
-     - ``csr_*``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
-     - 121
-     - around the middle channel, on M5 within it and on free M7 tracks
-       over the banks beside it
+     - ``csr_addr``, ``csr_wdata``
+     - 44
+     - over the west channel, on M7
+   * - south
+     - ``csr_req``, ``csr_write``, ``csr_ack``, ``csr_rdata``, ``reg_clk``,
+       ``reg_rst_n``, ``rst_n``
+     - 38
+     - over the middle channel, on M7, with ``reg_clk`` at its middle
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 40
+     - over the east channel, on M7
+
+Every north and south port other than the clocks has a BUFx6f in the
+channel's first row at its pin, and repeaters down the channel every 42 um
+or so, three stages in all, the last in the row next to the spine. An input
+thus sees only its pin's short wire and one buffer input, and an output's
+last stage drives only its pin. No stage drives more than 43 um of wire, which
+keeps every transition within the grade's 70 ps at SS. The tree builder
+buffers ``clk`` and ``reg_clk`` in the same rows.
 
 Reserved M7 tracks and supply straps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -921,10 +951,16 @@ edge. The top's tree balances its registers to the clock arrival inside the
 banks, which the bank's Liberty view carries, so the spine stages see skew
 only.
 
-``reg_clk`` enters on the south edge at the middle channel. The channels hold
-no cells, so its tree reaches the register bridge in the spine through the
-channel. The placer puts the bridge's registers of both clocks near the
-middle of the spine.
+``reg_clk`` enters on the south edge at the middle channel. Its tree starts
+in the channel's rows and reaches the register bridge, which the placer puts
+near the middle of the spine with the bridge's registers of both clocks.
+
+At both levels the branches behind the clock gates are built first, each on
+its own, and the tree from the clock port is built after them. That tree then
+counts the time behind each gate and puts the gate close to its registers.
+Built in one pass, the bank's gates stood near the root with their branches
+padded to the registers' arrival, and a bank's registers arrived about
+330 ps after its clock pin, against about 230 ps now.
 
 Clock transition is at most 40 ps under the grade. Sign-off holds the
 registers on port paths close to the mean clock arrival, which the port
@@ -936,7 +972,10 @@ its skew over all of them is at most 125 ps, a tenth of the period. The
 derates of the grade act on every picosecond of the tree that two registers
 do not share, so a longer or wider tree costs slack on both setup and hold. The top's own timing
 sees only its registers and the banks' views, so these two figures come from
-the project's flat timing.
+the project's flat timing. A clock gate's clock pin is not a register's: it
+leads its registers by its own delay and branch, and its enable is timed
+against it in setup and hold. Flat timing reports the skew of those checks
+apart.
 
 Timing budgets
 --------------

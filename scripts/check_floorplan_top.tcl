@@ -61,30 +61,52 @@ if {[near $spine 75.6 2]} {
   fail "spine [format %.3f $spine] um high, not about 75.6 um"
 }
 
-# Top cells only in the spine, none in the channels
-set outside 0
+# Top cells in the spine and the channels, none over a bank
+set banks [lmap entry [concat $south $north] {[lindex $entry 1] getBBox}]
+set in_channels 0
+set over 0
 set spine_area [expr {[um [$core dx]] * $spine}]
 set own_area 0
 foreach cell $cells {
   set box [$cell getBBox]
   set own_area [expr {$own_area + [um [$box getDX]] * [um [$box getDY]]}]
-  if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
-    incr outside
+  if {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} {
+    continue
+  }
+  set clear 1
+  foreach bank $banks {
+    if {[$box xMin] < [$bank xMax] && [$box xMax] > [$bank xMin] && [$box yMin] < [$bank yMax] && [$box yMax] > [$bank yMin]} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    incr in_channels
+  } else {
+    incr over
   }
 }
-if {$outside} {
-  fail "$outside cells outside the spine"
+if {$over} {
+  fail "$over cells over a bank"
 } else {
-  pass "all [llength $cells] cells in the spine, [format %.1f [expr {100.0 * $own_area / $spine_area}]]% of it"
+  pass "all [llength $cells] cells in the spine or the channels, $in_channels in the channels,\
+[format %.1f [expr {100.0 * $own_area / $spine_area}]]% of the spine's area"
 }
 
-# Ports by edge: slice west and L2 east within the spine, MMU north over the west column,
-# clk north at the middle channel, register, reset and test south
-set west_right [lindex [lsort -integer [lmap entry $north {[[lindex $entry 1] getBBox] xMax}]] 0]
+# Ports by edge: slice west and L2 east within the spine, MMU and clk north over the channels with clk
+# over the middle one, register, reset and test south over the channels
 set lefts [lsort -integer [lmap entry $north {[[lindex $entry 1] getBBox] xMin}]]
 set rights [lsort -integer [lmap entry $north {[[lindex $entry 1] getBBox] xMax}]]
 set middle_left [lindex $rights 1]
 set middle_right [lindex $lefts 2]
+proc over_channel {x} {
+  global lefts rights
+  foreach right [lrange $rights 0 end-1] left [lrange $lefts 1 end] {
+    if {$x > $right && $x < $left} {
+      return 1
+    }
+  }
+  return 0
+}
 set counts {}
 set before $failures
 foreach bterm [$block getBTerms] {
@@ -102,11 +124,11 @@ foreach bterm [$block getBTerms] {
   } elseif {[string match l2_* $name]} {
     set ok [expr {$edge eq "east" && $y > $spine_bottom && $y < $spine_top && $layer in {M4 M6}}]
   } elseif {[string match mmu_* $name]} {
-    set ok [expr {$edge eq "north" && $x < $west_right && $layer in {M5 M7}}]
+    set ok [expr {$edge eq "north" && [over_channel $x] && $layer eq "M7"}]
   } elseif {$name eq "clk"} {
-    set ok [expr {$edge eq "north" && $x > $middle_left && $x < $middle_right && $layer in {M5 M7}}]
+    set ok [expr {$edge eq "north" && $x > $middle_left && $x < $middle_right && $layer eq "M7"}]
   } else {
-    set ok [expr {$edge eq "south" && $layer in {M5 M7}}]
+    set ok [expr {$edge eq "south" && [over_channel $x] && $layer eq "M7"}]
   }
   if {!$ok} {
     fail "port $name on the $edge edge on $layer at [format {%.3f %.3f} [um $x] [um $y]]"
@@ -172,11 +194,21 @@ foreach net [$block getNets] {
     }
   }
 }
+set strap_start [expr {round($::env(M7_STRAP_START) * $dbu)}]
+set strap_pitch [expr {round($::env(M7_STRAP_PITCH) * $dbu)}]
+set strap_pair [expr {round(0.064 * $dbu)}]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
-      if {[$shape getTechLayer] eq $m7 && [on_reserved [$shape xMin] [$shape xMax]]} {
+      if {[$shape getTechLayer] ne $m7} {
+        continue
+      }
+      if {[on_reserved [$shape xMin] [$shape xMax]]} {
         fail "M7 pin [$bterm getName] on a reserved track"
+      }
+      set phase [expr {(([$shape xMin] + [$shape xMax]) / 2 - $strap_start) % $strap_pitch}]
+      if {[$bterm getSigType] ni {POWER GROUND} && ($phase == 0 || $phase == $strap_pair)} {
+        fail "M7 pin [$bterm getName] on the track of a supply strap"
       }
     }
   }

@@ -1,11 +1,13 @@
 # Bank clock tree and routing settings
 
-# Clock tree: repair after the constraints are read again on the built tree
+# Clock tree: the gates' branches, then the trees from the clock ports, and repair after the
+# constraints are read again on the built tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../common/cts_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
-export CTS_ARGS = -max_slew 30 -max_skew 30
+export CTS_GATED_ARGS = -max_slew 30 -max_skew 30
+export CTS_ARGS = -max_slew 30 -max_skew 30 -clk_nets clk
 
 # Hold margin for the flat timing of the top, which reads hold inside a block a few ps worse
 export HOLD_SLACK_MARGIN = 10

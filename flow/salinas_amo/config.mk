@@ -34,8 +34,9 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
-# Rows stop 5.1 um beside a bank, which clears the 10.08-um channels, and 2 um off its port edge
-export MACRO_ROWS_HALO_X = 5.1
+# Rows stop 2 um beside a bank, where the grid's halo about the bank ends, which leaves rows of
+# 6.08 um in each 10.08-um channel for the north and south ports' buffers, and 2 um off its port edge
+export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2
 
 # M7 supply straps: a pair every 2.88 um on free tracks, VDD first and VSS 0.064 um east of it.

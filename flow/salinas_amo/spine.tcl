@@ -277,3 +277,6 @@ foreach inst $spine::added {
 }
 global_connect
 puts "spine: $index broadcasts rebuilt, $removed repeaters of placement taken out, [llength $spine::added] put in"
+
+# Port repeaters in the channels
+source [file join [file dirname [info script]] channels.tcl]
