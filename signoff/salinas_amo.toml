@@ -50,6 +50,18 @@ scheme = "qualified"
 from = ["u_reg_bridge.request_write$*", "u_reg_bridge.request_word*", "u_reg_bridge.request_wdata*", "u_reg_block.read_data*"]
 reason = "address, write data and read data are held from before their request or acknowledge rises until the other side has seen it fall"
 
+# Reset runs from the simulator's random and all-ones start states
+[[extra_bench]]
+top = "salinas_amo_reset_tb"
+files = ["tb/amo_tb_pkg.sv", "tb/amo_tb_request.sv", "tb/amo_tb_return.sv", "tb/amo_tb_l2.sv", "tb/amo_tb_mmu.sv", "tb/amo_tb_csr.sv", "tb/salinas_amo_reset_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+start=random +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+  "+start=random +seed=2 +verilator+rand+reset+2 +verilator+seed+23",
+  "+start=ones +seed=3 +verilator+rand+reset+1",
+]
+
 # Scan flops and chains come from the flow
 [[inserted]]
 hold = { scan_en = 0 }

@@ -17,6 +17,7 @@ module amo_tb_csr
   amo_tb_scoreboard board;
   bit [63:0] random_state;
   int hold_max;
+  int hold_fixed;
   int ack_limit;
   int ack_edges;
   bit abandon;
@@ -32,6 +33,7 @@ module amo_tb_csr
     csr_addr = '0;
     csr_wdata = '0;
     hold_max = 2;
+    hold_fixed = -1;
     ack_limit = 9;
     abandon = 1'b0;
     busy = 1'b0;
@@ -99,7 +101,7 @@ module amo_tb_csr
     acked = 1'b1;
 
     // hold the request a little, then release it
-    repeat (below(random_state, hold_max + 1)) begin
+    repeat (hold_fixed >= 0 ? hold_fixed : below(random_state, hold_max + 1)) begin
       @(posedge reg_clk);
       if (abandon) begin
         busy = 1'b0;

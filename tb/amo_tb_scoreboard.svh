@@ -31,6 +31,8 @@ class amo_tb_scoreboard;
   int unsigned waiting;
 
   // live words per bank and park times, for the workload envelope
+  longint bank_taken[8];
+  longint bank_returned[8];
   int bank_live[8];
   int bank_live_max;
   bit measuring;
@@ -141,6 +143,7 @@ class amo_tb_scoreboard;
       return;
     end
     key = key_of(a.address);
+    bank_taken[bank_of(a.address)]++;
     if (port == 0)
       order0[key].push_back(a.id);
     else
@@ -229,6 +232,7 @@ class amo_tb_scoreboard;
       park_time_count++;
     end
     if (!a.reject) begin
+      bank_returned[bank_of(a.address)]++;
       key_waiting[key_of(a.address)]--;
       if (key_waiting[key_of(a.address)] == 0)
         bank_live[bank_of(a.address)]--;

@@ -147,6 +147,8 @@ module salinas_amo_tb;
   bit [31:0] ctrl_value;
   int resets_with_l2_pending;
   bit [63:0] case_words[0:32767];
+  int answered_in_reset;
+  int answered_normally;
 
   // random traffic
   typedef struct {
@@ -772,6 +774,26 @@ module salinas_amo_tb;
 
   // runs
 
+  // share of the window's atomics that each bank took and returned
+  function automatic void report_bank_shares(longint bank_taken[8], longint bank_returned[8], longint takes,
+                                            longint returns);
+    longint taken_sum;
+    longint returned_sum;
+    taken_sum = 0;
+    returned_sum = 0;
+    $display("workload: bank  taken  share  returned  share");
+    for (int bank = 0; bank < 8; bank++) begin
+      $display("workload: %4d %6d %5.1f%% %9d %5.1f%%", bank, bank_taken[bank],
+               100.0 * real'(bank_taken[bank]) / real'(takes > 0 ? takes : 1), bank_returned[bank],
+               100.0 * real'(bank_returned[bank]) / real'(returns > 0 ? returns : 1));
+      taken_sum += bank_taken[bank];
+      returned_sum += bank_returned[bank];
+    end
+    if (taken_sum != takes || returned_sum != returns)
+      board.error($sformatf("workload: banks took %0d and returned %0d, the ports %0d and %0d", taken_sum,
+                            returned_sum, takes, returns));
+  endfunction
+
   // sustained workload over the eight banks
   task automatic test_workload();
     localparam int PHASE = 64;
@@ -788,6 +810,10 @@ module salinas_amo_tb;
     real take_rate;
     real return_rate;
     bit [7:0] kinds[6];
+    longint bank_taken_start[8];
+    longint bank_returned_start[8];
+    longint bank_taken[8];
+    longint bank_returned[8];
 
     warm_phases = 12;
     window_phases = 64;
@@ -827,6 +853,8 @@ module salinas_amo_tb;
     takes_start = u_req0.transfers + u_req1.transfers;
     returns_start = u_ret0.transfers + u_ret1.transfers;
     board.measuring = 1'b1;
+    bank_taken_start = board.bank_taken;
+    bank_returned_start = board.bank_returned;
     board.bank_live_max = 0;
     for (int bank = 0; bank < 8; bank++)
       if (board.bank_live[bank] > board.bank_live_max)
@@ -836,6 +864,10 @@ module salinas_amo_tb;
     takes = u_req0.transfers + u_req1.transfers - takes_start;
     returns = u_ret0.transfers + u_ret1.transfers - returns_start;
     board.measuring = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_taken[bank] = board.bank_taken[bank] - bank_taken_start[bank];
+      bank_returned[bank] = board.bank_returned[bank] - bank_returned_start[bank];
+    end
     read_register(PARK_MAX, park_max);
 
     take_rate = real'(takes) / real'(window_end - window_start);
@@ -847,6 +879,7 @@ module salinas_amo_tb;
       board.error($sformatf("workload left its envelope: %0d live words in a bank", board.bank_live_max));
     if (real'(board.park_time_sum) / real'(board.park_time_count) > 512.0)
       board.error("workload left its envelope: mean park time over 512 cycles");
+    report_bank_shares(bank_taken, bank_returned, takes, returns);
     $display("FIGURE take_per_cycle %0.3f", take_rate);
     $display("FIGURE return_per_cycle %0.3f", return_rate);
     $display("FIGURE park_cycles_max %0d", park_max[4:0]);
@@ -2001,21 +2034,130 @@ module salinas_amo_tb;
       board.error($sformatf("%s: no request taken within 200 cycles of the reset", label));
   endtask
 
-  // a read in the first reg_clk cycle after a reset, answered normally or by the reset rule
-  task automatic first_access_after(string label, bit unit_in_reset_possible);
+  // A read in the first reg_clk cycle after a reset, answered normally or by the reset rule. normal is
+  // the STATUS value expected when answered normally, or -1 when traffic leaves it open. A copy of the
+  // RTL with no reset on the STATUS reject bit failed here after rst_n from idle (STATUS 0000000a).
+  task automatic first_access_after(string label, bit unit_in_reset_possible, int normal = -1);
     bit [31:0] value;
     read_register(STATUS, value);
     if (value[0] && !unit_in_reset_possible)
       board.error($sformatf("%s: STATUS reads %08x though rst_n was not asserted", label, value));
     if (value[0] && value != 32'h1)
       board.error($sformatf("%s: STATUS reads %08x, the reset rule gives 00000001", label, value));
+    if (!value[0] && (value[31:4] != 0 || (normal >= 0 && value != 32'(normal))))
+      board.error($sformatf("%s: STATUS reads %08x, expected 00000001 or %s", label, value,
+                            normal >= 0 ? $sformatf("%08x", normal) : "bits 3:1 alone"));
+    if (value[0])
+      answered_in_reset++;
+    else
+      answered_normally++;
   endtask
 
-  // rst_n alone: mid-traffic, every phase, the L2 reset with it, each cycle of a register access
+  // nanoseconds from csr_req rising to csr_ack falling, with the request held as long as the driver
+  // ever holds it; a reset swept over that span meets every cycle of the handshake
+  task automatic measure_access(output real span);
+    bit [31:0] value;
+    realtime start;
+    u_csr.hold_fixed = u_csr.hold_max;
+    fork
+      read_register(STATUS, value);
+      begin
+        @(posedge csr_req);
+        start = $realtime;
+        @(negedge csr_ack);
+        span = $realtime - start;
+      end
+    join
+    u_csr.hold_fixed = -1;
+  endtask
+
+  // Offer a request on each port from inside a minimum-length rst_n, with reg_rst_n as well when asked.
+  // Each must be taken once the synchronizer has released, 2 edges after rst_n rises, and the
+  // registered ready has followed, so at edge 3 or 4, and must then return correctly. A copy of the
+  // RTL whose slice ports were enabled only once reg_rst_n had released failed here with both resets.
+  task automatic first_requests_after(page_t page, bit with_reg_reset, real lead, string label);
+    int unsigned id0;
+    int unsigned id1;
+    longint before0;
+    longint before1;
+    int edge0;
+    int edge1;
+    @(posedge clk);
+    #(0.3 * clk_period);
+    fork
+      begin
+        assert_clk_reset();
+        #(RST_CYCLES * clk_period);
+        rst_n = 1'b1;
+      end
+      begin
+        if (with_reg_reset) begin
+          #(lead);
+          assert_reg_reset();
+          #(REG_RST_CYCLES * reg_period);
+          reg_rst_n = 1'b1;
+        end
+      end
+      begin
+        #((RST_CYCLES - 4) * clk_period);
+        id0 = send(0, ADD, word_address(page, 1, 0), 64'(5 + random_below(100)), 64'h0, 0);
+        id1 = send(1, XOR, word_address(page, 6, 3), next_random(random_state), 64'h0, 0);
+        before0 = u_req0.transfers;
+        before1 = u_req1.transfers;
+        @(posedge rst_n);
+        edge0 = 0;
+        edge1 = 0;
+        for (int edges = 1; edges <= 16 && (edge0 == 0 || edge1 == 0); edges++) begin
+          @(posedge clk);
+          #0.05;
+          if (edge0 == 0 && u_req0.transfers != before0)
+            edge0 = edges;
+          if (edge1 == 0 && u_req1.transfers != before1)
+            edge1 = edges;
+        end
+      end
+    join
+    if (edge0 == 0 || edge1 == 0)
+      board.error($sformatf("%s: a request offered during rst_n was not taken within 16 edges of the release", label));
+    else if (edge0 < 3 || edge1 < 3 || edge0 > 4 || edge1 > 4)
+      board.error($sformatf("%s: first transfers at edges %0d and %0d after rst_n rose, expected 3 or 4", label,
+                            edge0, edge1));
+    $display("%s: requests offered during rst_n taken at edges %0d and %0d after it rose", label, edge0, edge1);
+    wait_for_return(id0, 4000, label);
+    wait_for_return(id1, 4000, label);
+    if (board.atomics[id0].return_opcode[7:4] != RET_DONE || board.atomics[id1].return_opcode[7:4] != RET_DONE)
+      board.error($sformatf("%s: first atomics returned %s and %s", label, board.describe(id0), board.describe(id1)));
+  endtask
+
+  // rst_n held over whole accesses: the bridge keeps answering, reads give the reset answer and a
+  // write is ignored, also after the reset ends. A copy of the RTL that answered from the registers
+  // during reset failed here, with STATUS 00000002 and CTRL 00000001 read in reset.
+  task automatic accesses_during_reset(string label);
+    @(posedge clk);
+    #(0.4 * clk_period);
+    assert_clk_reset();
+    wait_cycles(4);
+    expect_register(STATUS, 32'h1, {label, " STATUS in reset"});
+    expect_register(CTRL, 32'h0, {label, " CTRL in reset"});
+    expect_register(TAKEN, 32'h0, {label, " TAKEN in reset"});
+    expect_register(PARK_MAX, 32'h0, {label, " PARK_MAX in reset"});
+    write_register(CTRL, 32'h2);
+    expect_register(CTRL, 32'h0, {label, " CTRL in reset after a write"});
+    rst_n = 1'b1;
+    ctrl_value = 32'h1;
+    wait_cycles(4);
+    expect_register(CTRL, 32'h1, {label, " CTRL after a write during the reset"});
+  endtask
+
+  // rst_n alone: mid-traffic, every phase, the L2 reset with it, longer than an access, requests
+  // offered through it, each cycle of a register access, at its minimum length from a set state
   task automatic test_reset_clk();
     bit [31:0] value;
+    bit [31:0] again;
     bit acked;
     real phase;
+    real span;
+    int sweep;
 
     reset_traffic(page_t'(36'h800));
     for (int trial = 0; trial < 16; trial++) begin
@@ -2034,27 +2176,49 @@ module salinas_amo_tb;
       wait_cycles(48);
       expect_register(CTRL, 32'h1, "CTRL after rst_n");
     end
+
+    // rst_n longer than an access, mid-traffic: the register port keeps working by the reset rule
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_cycles(100 + random_below(200));
+      accesses_during_reset($sformatf("long rst_n %0d", trial));
+      watch_first_transfer($sformatf("long rst_n %0d", trial));
+    end
     stop_traffic("rst_n mid-traffic");
     check_idle_registers("rst_n mid-traffic");
-    $display("rst_n mid-traffic: %0d of 16 resets dropped outstanding L2 operations", resets_with_l2_pending);
+    $display("rst_n mid-traffic: %0d of 20 resets dropped outstanding L2 operations", resets_with_l2_pending);
     if (resets_with_l2_pending == 0)
       board.error("no rst_n came with L2 operations outstanding");
 
+    // requests offered during rst_n, taken in the first cycles after it
+    quiet_environment();
+    for (int trial = 0; trial < 4; trial++) begin
+      first_requests_after(page_t'(36'h810 + trial), 1'b0, 0.0, $sformatf("rst_n first requests %0d", trial));
+      wait_idle(2000, "rst_n first requests");
+      board.close_words();
+    end
+
     // rst_n in each clk cycle of a register access
+    measure_access(span);
     reset_traffic(page_t'(36'h820));
     profile.gap_max = 6;
-    for (int offset = 0; offset < 56; offset++) begin
+    sweep = int'(span / clk_period) + 8;
+    if (sweep < 56)
+      sweep = 56;
+    $display("rst_n swept over %0d clk cycles of accesses that last %0.1f ns", sweep, span);
+    for (int offset = 0; offset < sweep; offset++) begin
       bit write;
       write = offset % 2;
       if (write)
         board.drain_on();
       fork
         begin
-          u_csr.access(write, write ? CTRL : TAKEN, 32'h3, value, acked);
+          u_csr.access(write, write ? CTRL : (offset % 4 == 2) ? STATUS : TAKEN, 32'h3, value, acked);
           if (!acked)
             board.error($sformatf("rst_n at cycle %0d of an access: the access was abandoned", offset));
-          else if (!write && value[31:24] != 0)
+          else if (!write && offset % 4 != 2 && value[31:24] != 0)
             board.error($sformatf("rst_n at cycle %0d of an access: TAKEN reads %08x", offset, value));
+          else if (!write && offset % 4 == 2 && (value[0] ? value != 32'h1 : value[31:4] != 0))
+            board.error($sformatf("rst_n at cycle %0d of an access: STATUS reads %08x", offset, value));
         end
         begin
           @(posedge csr_req);
@@ -2072,10 +2236,19 @@ module salinas_amo_tb;
     stop_traffic("rst_n during accesses");
     check_idle_registers("rst_n during accesses");
 
-    // rst_n at its minimum length from an idle unit, then an access in the first cycle
+    // rst_n at its minimum length from an idle unit with every register away from its reset value,
+    // then an access in the first cycle
+    board.drain_on();
+    write_register(CTRL, 32'h2);
+    read_register(TAKEN, value);
+    read_register(PARK_MAX, again);
+    if (value == 0 || again == 0)
+      board.error($sformatf("rst_n from idle: TAKEN %0d and PARK_MAX %0d before the reset, both must be set", value,
+                            again));
     pulse_clk_reset(RST_CYCLES, 0.3);
+    board.drain_off();
     wait_cycles(1);
-    first_access_after("rst_n from idle", 1'b1);
+    first_access_after("rst_n from idle", 1'b1, 32'h2);
     repeat (4) @(posedge reg_clk);
     check_reset_registers("after rst_n from idle");
     void'(send(0, ADD, word_address(page_t'(36'h840), 0, 0), 64'h1, 64'h0, 0));
@@ -2091,13 +2264,25 @@ module salinas_amo_tb;
     bit [31:0] previous;
     bit [31:0] written;
     longint taken_before;
+    longint requests;
+    longint returns;
+    longint requests_in_reset;
+    longint returns_in_reset;
     bit acked;
+    real span;
+    int sweep;
 
+    // reg_rst_n at each quarter reg_clk cycle of a write, on to the end of the longest access
+    measure_access(span);
+    sweep = 4 * (int'(span / reg_period) + 3);
+    if (sweep < 48)
+      sweep = 48;
+    $display("reg_rst_n swept over %0d reg_clk cycles of accesses that last %0.1f ns", sweep / 4, span);
     reset_traffic(page_t'(36'h900));
     u_l2.fault_percent = 0;
     board.drain_on();
     previous = 32'h1;
-    for (int offset = 0; offset < 48; offset++) begin
+    for (int offset = 0; offset < sweep; offset++) begin
       written = (previous == 32'h1) ? 32'h3 : 32'h1;
       fork
         u_csr.access(1'b1, CTRL, written, value, acked);
@@ -2109,6 +2294,11 @@ module salinas_amo_tb;
           reg_rst_n = 1'b1;
         end
       join
+
+      // A stale acknowledge would hand the new access the read data of the abandoned one. A copy of
+      // the RTL whose bridge kept its request through reg_rst_n and started without waiting for the
+      // acknowledge to fall failed here, reading CTRL's value from the unmapped address.
+      expect_register(12'h040, 32'h0, $sformatf("unmapped read after reg_rst_n at %0d", offset));
       read_register(CTRL, value);
       wait_cycles(40);
       read_register(CTRL, again);
@@ -2123,10 +2313,28 @@ module salinas_amo_tb;
     end
     write_register(CTRL, 32'h1);
 
-    // mid-traffic at the minimum length, counters kept
+    // Mid-traffic at the minimum length, counters kept, the slice ports running meanwhile. The first
+    // cycles of each reset are left out of the count, since the request readys are registered. A copy
+    // of the RTL whose slice ports were enabled only out of reg_rst_n failed here and below.
+    requests_in_reset = 0;
+    returns_in_reset = 0;
     for (int trial = 0; trial < 8; trial++) begin
       wait_cycles(100 + random_below(200));
-      pulse_reg_reset(REG_RST_CYCLES, (real'(trial) + 0.5) / 8.0);
+      @(posedge reg_clk);
+      #(reg_period * (real'(trial) + 0.5) / 8.0);
+      assert_reg_reset();
+      #(4 * clk_period);
+      requests = u_req0.transfers + u_req1.transfers;
+      returns = u_ret0.transfers + u_ret1.transfers;
+      #(REG_RST_CYCLES * reg_period - 4 * clk_period);
+      reg_rst_n = 1'b1;
+      requests = u_req0.transfers + u_req1.transfers - requests;
+      returns = u_ret0.transfers + u_ret1.transfers - returns;
+      requests_in_reset += requests;
+      returns_in_reset += returns;
+      if (requests + returns == 0)
+        board.error($sformatf("reg_rst_n trial %0d: no request or return went through while reg_rst_n was low",
+                              trial));
       first_access_after($sformatf("reg_rst_n trial %0d", trial), 1'b0);
       taken_before = board.taken_count;
       read_register(TAKEN, value);
@@ -2134,9 +2342,26 @@ module salinas_amo_tb;
         board.error($sformatf("TAKEN reads %0d after reg_rst_n, %0d to %0d taken", value, taken_before,
                               board.taken_count));
     end
+    $display("reg_rst_n mid-traffic: %0d requests taken and %0d returns made while it was low", requests_in_reset,
+             returns_in_reset);
+    if (requests_in_reset == 0 || returns_in_reset == 0)
+      board.error("reg_rst_n mid-traffic: the slice ports stopped while reg_rst_n was low");
     stop_traffic("reg_rst_n");
     board.drain_off();
     check_idle_registers("reg_rst_n");
+
+    // reg_rst_n held while atomics are taken and returned; the counters count them meanwhile
+    quiet_environment();
+    @(posedge reg_clk);
+    #(reg_period * 0.6);
+    assert_reg_reset();
+    for (int n = 0; n < 32; n++)
+      void'(send(n % 2, (n % 3 == 0) ? SWAP : ADD, word_address(page_t'(36'h980 + n / 16), n % 8, n % 5),
+                 64'(n + 1), 64'h0, n % 3));
+    wait_idle(4000, "long reg_rst_n");
+    reg_rst_n = 1'b1;
+    board.close_words();
+    check_idle_registers("after a long reg_rst_n");
 
     // A request raised in the first cycle after reg_rst_n rises waits for the synchronizer, which
     // releases 2 edges after the rise, so it is answered exactly 2 edges later than a plain access.
@@ -2161,9 +2386,8 @@ module salinas_amo_tb;
       if (u_csr.ack_edges != plain + 2)
         board.error($sformatf("reg_rst_n release %0d: csr_ack %0d edges after csr_req, expected %0d", trial,
                               u_csr.ack_edges, plain + 2));
-      if (value[0])
-        board.error($sformatf("reg_rst_n release %0d: STATUS reads %08x though rst_n was not asserted", trial,
-                              value));
+      if (value != {28'h0, board.reject_seen, 3'b010})
+        board.error($sformatf("reg_rst_n release %0d: STATUS reads %08x of an idle unit", trial, value));
     end
   endtask
 
@@ -2171,9 +2395,16 @@ module salinas_amo_tb;
   task automatic test_reset_both();
     bit [31:0] value;
     bit acked;
+    real span;
+    int sweep;
 
+    measure_access(span);
+    sweep = int'(span / clk_period) + 8;
+    if (sweep < 56)
+      sweep = 56;
+    $display("both resets swept over %0d clk cycles of accesses that last %0.1f ns", sweep, span);
     reset_traffic(page_t'(36'hA00));
-    for (int offset = 0; offset < 56; offset++) begin
+    for (int offset = 0; offset < sweep; offset++) begin
       if (offset % 2)
         board.drain_on();
       fork
@@ -2212,6 +2443,23 @@ module salinas_amo_tb;
     end
     stop_traffic("both resets");
     check_idle_registers("both resets");
+
+    // both at their minimum lengths, together and overlapping, with requests and an access right after
+    quiet_environment();
+    for (int trial = 0; trial < 4; trial++) begin
+      fork
+        first_requests_after(page_t'(36'hA40 + trial), 1'b1, real'(trial) * 4.1,
+                             $sformatf("both resets first requests %0d", trial));
+        begin
+          @(posedge reg_rst_n);
+          first_access_after($sformatf("both resets first access %0d", trial), 1'b1);
+        end
+      join
+      wait_idle(2000, "both resets first requests");
+      board.close_words();
+    end
+    $display("first accesses after rst_n: %0d answered by the reset rule, %0d normally", answered_in_reset,
+             answered_normally);
   endtask
 
   // everything at random
@@ -2285,6 +2533,8 @@ module salinas_amo_tb;
     board = new();
     board.verbose = $test$plusargs("verbose");
     resets_with_l2_pending = 0;
+    answered_in_reset = 0;
+    answered_normally = 0;
     next_id = 0;
     ctrl_value = 32'h1;
     traffic_on = 1'b0;
