@@ -211,8 +211,8 @@ ci:
 signoff: all
 	@failed=""; \
 	for step in "signoff run signoff/amo_bank.toml" "signoff run signoff/salinas_amo.toml" \
-	  "$(MAKE) scan-shift SCAN_STAGE=6_final" "$(MAKE) reset-four-state" "$(MAKE) grade-layers" \
-	  "$(MAKE) flat-timing" "$(MAKE) targets"; do \
+	  "$(MAKE) scan-shift SCAN_STAGE=6_final" "$(MAKE) reset-four-state" "$(MAKE) grade-layers" "$(MAKE) grade-layers-bad" \
+	  "$(MAKE) flat-timing" "$(MAKE) targets" "$(MAKE) workload-routed"; do \
 	  echo "signoff: $$step"; $$step || failed="$$failed, $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed$${failed#,}"; exit 1; fi; \
@@ -221,3 +221,4 @@ signoff: all
 # Project checks of the routed levels
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk

@@ -31,6 +31,9 @@ step model python3 model/test_amo_model.py
 step function-top signoff run signoff/salinas_amo.toml --only lock,design,bench,coverage,mutants --out build/ci/function-top -j 8
 step function-bank signoff run signoff/amo_bank.toml --only lock,design,bench,coverage --out build/ci/function-bank -j 8
 
+# Run the sustained workload with ORDER_ENTRIES at both ends of its accepted range
+step workload-entries make workload-entries
+
 # Take the bank through global placement and hold it to its floorplan and scan targets
 step flow-bank make ci-flow
 
