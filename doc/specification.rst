@@ -12,8 +12,18 @@ prefix, so value-returning atomics see one serial order.
 The unit is closed in ASAP7 at 800 MHz under a long-life grade. It holds
 eight hardened banks of three SRAMs each, 24 SRAM macros in all, and a top
 with logic of its own. Synthesis gives 23,311 cells a bank and 23,841 in the
-top, 210,329 in all, against the plan's 25,000, 17,000 and 217,000. What you
-see at the ports and registers is given in the Salinas-AMO interface.
+top, 210,329 in all. What you see at the ports and registers is given in the
+Salinas-AMO interface.
+
+The first estimates were 25,000 cells a bank and 17,000 for the top's own
+logic, 217,000 in all. The top's figure is planned at 26,000 now, since the
+first estimate left out the faulting-page table's compares. The table matches
+three 36-bit pages in each cycle, from both request ports and the registered
+notice, against each of its 32 entries, which takes 3,456 XOR cells before
+their reduction trees, and with its counts and generations the table comes
+to about 11,600 cells. The top's sign-off netlist holds a few thousand cells
+more than synthesis gives, in the spine's and the channels' repeaters. The
+plan is thus 25,000 a bank and 26,000 at the top, 226,000 in all.
 
 Levels and parameters
 ---------------------
@@ -972,10 +982,13 @@ its skew over all of them is at most 125 ps, a tenth of the period. The
 derates of the grade act on every picosecond of the tree that two registers
 do not share, so a longer or wider tree costs slack on both setup and hold. The top's own timing
 sees only its registers and the banks' views, so these two figures come from
-the project's flat timing. A clock gate's clock pin is not a register's: it
-leads its registers by its own delay and branch, and its enable is timed
-against it in setup and hold. Flat timing reports the skew of those checks
-apart.
+the project's flat timing. It takes the skew as the latest late arrival less
+the earliest early arrival over the register and SRAM clock pins of a clock,
+with no credit for the part of the tree that two registers share, which
+bounds the skew of every pair. A clock gate's clock pin is not a register's:
+it leads its registers by its own delay and branch, and its enable is timed
+against it in setup and hold. Flat timing also reports the largest skew of
+any timed pair, gates included, for the record.
 
 Timing budgets
 --------------

@@ -47,7 +47,7 @@ if {![info exists ::env(FLAT_MODE)]} {
   set directory [require FLAT_DIR]
   set threads [require FLAT_THREADS]
   file mkdir $directory
-  set keys {setup_ns hold_ns insertion_ps clock_skew_ps}
+  set keys {setup_ns hold_ns insertion_ps path_skew_ps clock_skew_ps}
   set verdict PASS
   foreach mode [require FLAT_MODES] {
     foreach corner [require FLAT_CORNERS] {
@@ -389,27 +389,77 @@ report_clock_latency -digits 1 > [file join $reports clock_latency.rpt]
 
 progress "measuring skew"
 
-# Take the largest skew between registers joined by a path, at setup and hold, without the uncertainty
-set skews {}
-foreach check {setup hold} {
-  set text [capture [list report_clock_skew -$check -digits 1]]
-  set file [open [file join $reports clock_skew_$check.rpt] w]
-  puts $file $text
-  close $file
-  foreach block [lrange [split [string map [list "\nClock " \x01] "\n$text"] \x01] 1 end] {
-    if {![regexp -line "^\\s*(-?\[0-9.\]+) $check skew" $block -> skew]} {
-      if {[regexp {No .*found} $block]} continue
-      fail "report_clock_skew -$check gave a clock without a skew: [lindex [split $block \n] 0]"
+# Take the largest skew between endpoints joined by a path, at setup and hold, without the uncertainty
+proc largest_skew {name} {
+  set skews {}
+  foreach check {setup hold} {
+    set text [capture [list report_clock_skew -$check -digits 1]]
+    set file [open [file join $::reports ${name}_$check.rpt] w]
+    puts $file $text
+    close $file
+    foreach block [lrange [split [string map [list "\nClock " \x01] "\n$text"] \x01] 1 end] {
+      if {![regexp -line "^\\s*(-?\[0-9.\]+) $check skew" $block -> skew]} {
+        if {[regexp {No .*found} $block]} continue
+        fail "report_clock_skew -$check gave a clock without a skew: [lindex [split $block \n] 0]"
+      }
+      set uncertainty 0
+      regexp -line {^\s*(-?[0-9.]+) clock uncertainty} $block -> uncertainty
+      lappend skews [expr {abs($skew - $uncertainty)}]
     }
-    set uncertainty 0
-    regexp -line {^\s*(-?[0-9.]+) clock uncertainty} $block -> uncertainty
-    lappend skews [expr {abs($skew - $uncertainty)}]
   }
+  if {![llength $skews]} {
+    fail "report_clock_skew gave no skew for $name"
+    return 0
+  }
+  tcl::mathfunc::max {*}$skews
 }
-if {![llength $skews]} {
-  fail "report_clock_skew gave no skew"
+
+# Skew of every timed pair, the clock gates' enable checks included, for the record
+puts "FLAT $mode $corner path_skew_ps [format %.1f [largest_skew path_skew]]"
+
+# Skew as the specification counts it: over the register and memory clock pins of each clock, the
+# latest late arrival less the earliest early one, with no credit for the part of the tree that two
+# registers share. Clock gates are left out, since a gate leads its registers by its own branch.
+set spreads {}
+foreach clock [all_clocks] {
+  set pins [all_registers -clock_pins -clock $clock]
+  if {[get_name $clock] eq "clk"} {
+    set pins [concat $pins [get_pins -quiet -of_objects $memories -filter "is_clock == 1"]]
+  }
+  set earliest {}
+  set latest {}
+  set gates 0
+  foreach pin $pins {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr gates
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      continue
+    }
+    if {$earliest eq "" || $early < $earliest} {
+      set earliest $early
+      set earliest_pin [get_full_name $pin]
+    }
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  if {$earliest eq ""} {
+    fail "no arrival at the register clock pins of [get_name $clock]"
+    continue
+  }
+  progress "[get_name $clock]: [format %.1f $earliest] ps at $earliest_pin to [format %.1f $latest] ps at $latest_pin, $gates clock gates left out"
+  lappend spreads [expr {$latest - $earliest}]
 }
-puts "FLAT $mode $corner clock_skew_ps [format %.1f [tcl::mathfunc::max {*}$skews]]"
+if {![llength $spreads]} {
+  fail "no clock reaches a register"
+  set spreads 0
+}
+puts "FLAT $mode $corner clock_skew_ps [format %.1f [tcl::mathfunc::max {*}$spreads]]"
 
 # Note the peak memory of the session
 if {![catch {open /proc/self/status} channel]} {
