@@ -31,12 +31,14 @@ if {[llength $tree_nets] == 0} {
 set_net_routing -layers $clock_layers [get_nets $tree_nets]
 puts "clock layers: [llength $tree_nets] tree nets on $clock_layers"
 
-# Keep the spine's trunk nets on M4 and above. A 40-um trunk segment left to the lower layers zigzags
-# over M2 to M4 where the spine is crowded, and one such segment reached 76 ps at SS.
+# Keep the spine's trunk nets on M4 to M6. A 40-um trunk segment left to the lower layers zigzags
+# over M2 to M4 where the spine is crowded, and one such segment reached 76 ps at SS; held to M4 and M5,
+# six taps still passed 70 ps. Given M7 as well, the taps took the vertical M7 tracks in the spine, and
+# the clock trees stepped between M6 tracks through M5 in 57 places, off the grade's clock layers.
 set trunk_nets [lmap net [[ord::get_db_block] getNets] {
   if {[string match spine_* [$net getName]] && [$net isDoNotTouch]} {$net getName} else continue
 }]
 if {[llength $trunk_nets]} {
-  set_net_routing -layers M4-$::env(MAX_ROUTING_LAYER) [get_nets $trunk_nets]
-  puts "clock layers: [llength $trunk_nets] spine trunk nets on M4-$::env(MAX_ROUTING_LAYER)"
+  set_net_routing -layers M4-M6 [get_nets $trunk_nets]
+  puts "clock layers: [llength $trunk_nets] spine trunk nets on M4-M6"
 }
