@@ -16,5 +16,6 @@ export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds
 
 export SKIP_REPORT_METRICS = 1
 
-# Keep the clock tree nets on the grade's clock layers
+# Keep the clock tree nets on the grade's clock layers, and route them first
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/hooks/clock_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/hooks/clock_first.tcl
