@@ -8,6 +8,31 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
+# Route again the nets of the router's last violations, with their old wires taken out. A knot at a
+# memory's pin edge, which 64 rounds of the full route left, opens once the other nets stand.
+set knots {}
+set drc $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc]} {
+  set channel [open $drc]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $name ni $knots} {
+      lappend knots $name
+    }
+  }
+  close $channel
+}
+if {[llength $knots]} {
+  puts "eco: routing again [llength $knots] nets of the router's violations: [lrange $knots 0 9]"
+  foreach name $knots {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -droute_end_iter 64 -verbose 1
+}
+
 # Extract the routed wires; the timer takes them through a SPEF file
 define_process_corner -ext_model_index 0 X
 proc eco_extract {} {
