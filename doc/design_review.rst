@@ -10,7 +10,8 @@ counterexamples, C1, C2 and C6 in the message model and C3 to C5 in the
 pipeline model, and the placement of the bank and the top found one more
 case (P1). The later move of the top's north and south ports over the
 channels changed the floorplan, and had the same review by reading, against
-the requirements and the changed plan (F1 to F7). The fixes below are part of the Salinas-AMO specification and
+the requirements and the changed plan (F1 to F7). The two mutants that the
+testbench leaves alive are argued in M1 and M2. The fixes below are part of the Salinas-AMO specification and
 interface. The last column names the testbench runs (``+test=NAME``), models
 and checks that cover each case, or says plainly what is not covered yet.
 
@@ -305,6 +306,29 @@ and checks that cover each case, or says plainly what is not covered yet.
      - Not a fault: 0.7% more wires there, and the longest shift input path
        is about 935 ps against 1,220 ps.
      - scan-shift simulation and shift mode of the top's sign-off
+   * - M1
+     - The mutant that holds bit 24 of the register block's ``read_data``
+       at 0 survives every run.
+     - none
+     - Not a fault of the design, and no test can reach it: only the six
+       event counters can set bit 24, each is cleared by ``rst_n`` and
+       gains at most 2 a cycle, so bit 24 needs 2\ :sup:`23` cycles
+       (10.5 ms) after a reset, and no port presets a counter. The longest
+       run is 30,078 cycles. It stays surviving.
+     - mutants check of the top's sign-off
+   * - M2
+     - The mutant that inverts the write clock of bank 6's prefix memory
+       survives every run.
+     - none
+     - Equivalent for every reachable state: all write inputs come from
+       registers on the rising edge, so a write on the falling edge stores
+       the same word, and only a read of that word at the edge of its write
+       could differ. A slot is written while its entry is open or its atomic
+       is in flight and read only after the entry has closed, and returns
+       to the free list after its last read. A probe of all 24 memories over
+       all 15 runs found no such read. It stays surviving.
+     - mutants check of the top's sign-off; the probe is not part of the
+       bench
 
 The message and pipeline models are described in the Salinas-AMO protocol
 models.

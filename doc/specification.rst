@@ -1262,25 +1262,37 @@ these tests.
      - drain with pages whose replays fault, drain during traffic, drain
        cleared before a fault response, and emptying the unit
    * - ``+test=reset_clk``
-     - ``rst_n`` alone in mid-traffic, with L2 operations out, in each cycle
-       of a register access, at its minimum length, with an access in the
-       first cycle after it
+     - ``rst_n`` alone in mid-traffic, longer than a register access, with
+       L2 operations out, swept over every cycle of a register transfer, at
+       its minimum length, with requests offered from inside the reset and
+       an access in the first cycle after it
    * - ``+test=reset_reg``
-     - ``reg_rst_n`` alone in each phase of a register write, and in
-       mid-traffic at its minimum length
+     - ``reg_rst_n`` alone in each phase of a register write, swept over a
+       register transfer in quarter cycles, in mid-traffic at its minimum
+       length and long enough for 32 atomics, which keep flowing, and a
+       first access after it that must not see a stale acknowledge
    * - ``+test=reset_both``
-     - both resets together and overlapping, at their minimum lengths, in
-       each cycle of a register access
+     - both resets together and overlapping, at their minimum lengths,
+       swept over every cycle of a register transfer, with requests
+       offered from inside the resets
    * - ``+test=random`` with ``+seed=1`` and ``+seed=2``
      - everything at random, with drain, enable, both resets and register
        reads between segments
 
 The workload prints ``FIGURE take_per_cycle``, ``FIGURE return_per_cycle``
-and ``FIGURE park_cycles_max``, measured in its steady-state window. The
-locked goals are at least 2.0, at least 2.0 and at most 9.
+and ``FIGURE park_cycles_max``, measured in its steady-state window, and each
+bank's share of the atomics taken and returned. The locked goals are at
+least 2.0, at least 2.0 and at most 9.
+
+A second bench top, ``salinas_amo_reset_tb``, starts from the simulator's
+random and all-ones states, applies both resets at exactly their minimum
+lengths before the first clock edge, and then checks the register counts,
+traffic over all banks, the credits' park rate, and each reset alone and
+both together at minimum length in mid-traffic. It runs three times, with
+two random starts and the all-ones start.
 
 The check of the placed design against the floorplan and scan targets above
-runs in CI for the bank, and for both levels from the Makefile. Four more
+runs in CI for the bank, and for both levels from the Makefile. More
 project scripts run on the routed levels, outside sign-off:
 
 .. list-table::
@@ -1300,6 +1312,13 @@ project scripts run on the routed levels, outside sign-off:
    * - ``grade-layers``
      - all non-leaf clock wire on the grade's layers but for pin access,
        and no signal wire on a reserved M7 track
+   * - ``grade-layers-bad``
+     - that ``grade-layers`` fails, naming each fault, on copies of the
+       routed levels with a clock segment moved off its layers and, at the
+       top, a signal moved onto a reserved track
+   * - ``workload-routed``
+     - the workload and the three reset runs on the routed netlists of
+       both levels, with the same goals as on the RTL
    * - ``flat-timing``
      - setup and hold across both levels at SS and FF in both modes, with
        each bank copy's parasitics, and the clock figures of Clocking
@@ -1308,8 +1327,11 @@ project scripts run on the routed levels, outside sign-off:
        SLVT share, the IR drops of both levels together, and the flat clock
        figures
 
-A check of the workload with ``ORDER_ENTRIES`` set to 8 and to 14, which
-must give the same figures, is not written yet.
+``workload-entries``, in CI, runs the workload on copies of the RTL with
+``ORDER_ENTRIES`` at 8 and at 14 and holds both to the same goals. Both give
+2.0, 2.0 and 6. The workload keeps at most 5 live words in a bank, so it does
+not fill the table at 8 entries, and the run shows that the goals hold at
+both sizes rather than that a full table costs nothing.
 
 The page and notice protocol and the park pipeline are model-checked, as the
 Salinas-AMO protocol models describe. Each counterexample is also a

@@ -32,13 +32,22 @@ route-4     ``salinas_amo``       routed    +71.9     0          +2.9           
 signoff-3   ``salinas_amo``       sign-off  +72.0     0          +7.9                0     10,584               routing.rst, top
 signoff-4   ``salinas_amo``       sign-off  +72.0     0          +7.9                0     10,584               routing.rst, top
 flat-1      both, flat            flat      +24.5     0          +7.9                                           flat_timing.rst
+route-5     ``salinas_amo``       sign-off  +71.3     0          +11.8               0                          closure.rst
+route-6     ``salinas_amo``       sign-off  +51.2     0          +11.5               0                          closure.rst
+route-7     ``salinas_amo``       sign-off  +40.4     0          +11.8               0                          closure.rst
+route-8     ``salinas_amo``       sign-off  +51.2     0          +11.5               0                          closure.rst
+route-9     ``salinas_amo``       sign-off  +12.3     0          +12.0               0                          closure.rst
+flat-2      both, flat            flat      +24.1     0          +10.1                                          closure.rst
+signoff-5   ``amo_bank``          sign-off  +24.1     0          +10.1               0     5,849.3              closure.rst
+signoff-5   ``salinas_amo``       sign-off  +12.3     0          +12.0               0     10,451               closure.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
 on, overflow is that of the flow's global route and DRC the detailed router's count. Route rows
 give the flow's timing after the clock tree (route-1) or on the extracted route (route-3), with both
 corners in one session; sign-off rows give sign-off's worst setup at SS and hold at FF over both
-modes. signoff-2 of the bank, on the layout of signoff-3 with a GDS that still carried dates, also
+modes; route-5 to route-9 are sign-off's slack and electrical checks alone, at SS and FF over both
+modes, on each layout of the closure. flat-2 timed ``func`` alone. signoff-2 of the bank, on the layout of signoff-3 with a GDS that still carried dates, also
 passed. At the
 plan's 50.22 um the same check gave 74,271.
 

@@ -1,0 +1,135 @@
+Closure of both levels
+======================
+
+These runs took the layouts of signoff-4 to the ports over the channels and to clock trees built
+behind their gates first. Each layout was built by ``make final top-views`` at 8 threads with the
+seed pinned, and judged by ``signoff run signoff/LEVEL.toml --only slack,electrical`` with an
+``--out`` of its own before the whole runs.
+
+North and south ports
+---------------------
+
+signoff-4 left 31 pins of the top over the grade's 70 ps at SS, all on the nets of the north and
+south ports::
+
+    fail slew/func/SS: 31 pins over; worst rebuffer1191/A 0.0910 ns (at most 0.07)
+
+The pins stood over the banks, a bank's height of M7 from the spine, and the rows stopped 5.1 um
+from each bank, which left none in the 10.08-um channels. The first stage of each such net stood in
+the spine, 85 um from its pin. The rows now stop 2 um from each bank, where the top grid's halo ends,
+and each channel has rows 6.08 um wide. The pins stand over the channels on free M7 tracks, and
+``flow/salinas_amo/channels.tcl`` gives each north and south port other than the clocks a BUFx6f
+at its pin and two more down the channel. The tree builder puts the first buffer of ``clk`` and
+``reg_clk`` in the channel's top row by itself. The change was reviewed as the design review's F1
+to F7, before the layout run. F1 (the pin placer takes only the first free track of each group)
+and F3 (chains on unread inputs) were fixed before route-5.
+
+=========== ============================================= ============ ========== ======== =======
+Run         Layout                                        Slew at SS   Setup      Hold     Clock
+                                                          over 70 ps   at SS      at FF    jogs
+=========== ============================================= ============ ========== ======== =======
+signoff-4   pins over the banks                           31, 91.0 ps  +72.0 ps   +7.9 ps
+route-5     pins over the channels, spine trunks free     2, 76.5 ps   +71.3 ps   +11.8 ps
+route-6     trunks held to M4-M7                          0            +51.2 ps   +11.5 ps 57
+route-7     trunks held to M4-M5                          6, 78.0 ps   +40.4 ps   +11.8 ps 8
+route-8     M4-M7, clock trees routed first               0            +51.2 ps   +11.5 ps 57
+route-9     M4-M6, clock trees routed first               0            +12.3 ps   +12.0 ps 11
+=========== ============================================= ============ ========== ======== =======
+
+The two pins of route-5 lay on one spine trunk segment, ``spine_420_east_3``, which the router had
+laid over M2 to M4 in short pieces for its 41 um::
+
+    spine_420_east_4_repeater/A             0.070000    0.076457   -0.006457 (VIOLATED)
+
+Holding the trunks to M4 and above cured the slew, but the trunks' taps then took the spine's
+vertical M7 tracks, and the clock trees stepped between M6 tracks through M5 and M4 (the clock
+jogs column, pieces of 0.04 to 0.15 um that ``make grade-layers`` fails). Holding the trunks to M4
+and M5 left M7 to the clocks but not enough room for the taps. M4 to M6 passes every transition
+and leaves 11 pieces in the gated trees of the top near x = 178 to 192 um, y = 124 to 128 um::
+
+    grade_layers: FAIL clknet_0__09081_ has 0.120 um on M4 at 190.368 127.488, away from its pins
+
+Routing the clock trees first did not move them, so they come from the global routes' guides.
+They stay open in ``signoff/pending`` under ``grade-layers``.
+
+Clock trees behind the gates
+----------------------------
+
+The bank's tree of signoff-4 put its 53 clock gates at 147 to 220 ps and padded each gated branch
+to the ungated registers at 322 to 337 ps, about four buffers behind each gate::
+
+    [WARNING CTS-0927] clk reaches a clock gate or divider 188.6 ps before its last register.
+    [WARNING CTS-0928] By the timer the registers of clk lie 83.9 ps apart, over all ways and edges
+
+``flow/common/gated_trees.tcl`` now builds each gate's branch first, and the tree from the clock
+port after it (``-clk_nets``), which counts the time behind each gate. Trials on the placed
+layouts, which changed nothing else:
+
+=================================== ================ ================ ==============
+Bank tree                           Latency (ps)     Gate lead (ps)   Timer (ps)
+=================================== ================ ================ ==============
+one pass (signoff-4)                322.1 - 337.3    188.6            83.9
+gated branches first                215.4 - 237.2    161.5            69.1
+gated first, -max_skew 15           260.9 - 276.8    166.9
+=================================== ================ ================ ==============
+
+At the top, ``-may_skew 0`` changed nothing, and ``-max_skew 15`` spread the bank clock pins
+further (285 to 300 ps against 228 to 239) and raised the top's latest register by 62 ps, so both
+levels keep ``-max_skew 30``.
+
+Flat timing of route-6 (flat-2, ``func`` only, at SS and FF) then gave:
+
+=========================== ============ ============
+Figure                      flat-1       flat-2
+=========================== ============ ============
+setup at SS                 +24.5 ps     +24.1 ps
+hold at FF                  +11.3 ps     +10.1 ps
+insertion at SS             703.5 ps     492.5 ps
+path skew, gates included   259.6 ps     200.4 ps
+register spread, SS         146.9 ps     125.9 ps
+register spread, FF                      74.0 ps
+=========================== ============ ============
+
+The path skew of ``report_clock_skew`` counts the clock gates' enable checks, whose gate leads its
+registers by its own branch, and the specification counts the skew over register and SRAM clock
+pins. Flat timing now takes the latest late arrival less the earliest early one over those pins of
+each clock, with no credit for the shared part of the tree, and reports the path skew besides. An
+attempt to drop the gates from ``report_clock_skew`` by disabling their enable arcs gave reports
+that timed register outputs as clock pins, and was taken back.
+
+Reset crossings
+---------------
+
+The functional reset entry was run once as scheme ``reset`` (``signoff run`` on a copy of the
+configuration, ``--only crossings``)::
+
+    FAIL  crossings    5 of 6 items passed, 59 s
+        fail reset/rst_n: reg_rst_n to u_reg_bridge.csr_ack: stage 1 of 2 (u_reg_bridge.csr_ack)
+        must feed one flip-flop of its own clock and nothing else, and feeds csr_ack,
+        u_reg_bridge.csr_ack, reg_rst_n to u_reg_bridge.request: stage 1 of 2 ... and 2150 more
+
+The scheme wants the raw reset to reach only synchronizer chains. The specification asks for
+assertion without waiting for a clock, so that no port takes a transfer from the moment its reset
+falls, and the kit's scan flops have no asynchronous clear. The raw reset therefore reaches the
+ports' gates and, through each synchronizer's held output, the next state of every register in
+its domain as data, 2,150 and more of them, which the scheme cannot describe. The entry stays
+``other``, with that reason, and the bench's reset runs and the four-state simulation test it.
+
+Surviving mutants
+-----------------
+
+The mutants check of the top catches 28 of 30 mutants (4 more were proved to change no output) and
+20 of 20 in control logic. The new reset runs kill no more of the two survivors, and neither can be
+killed by a behaviour that a run of bench length reaches:
+
+- Mutant 15 holds bit 24 of ``u_reg_block.read_data`` at 0. Only the six event counters can set
+  that bit, each starts at 0 after ``rst_n`` and gains at most 2 a cycle, and no port presets one,
+  so the bit needs 2\ :sup:`23` cycles after a reset. The longest run is 30,078 cycles.
+- Mutant 21 inverts the write clock of bank 6's prefix memory. Its write inputs all come from
+  registers on the rising edge, so the falling-edge write stores the same word. Only a read of the
+  word at the edge of its write could differ, and the pipeline never reads a slot while it can be
+  written. A probe in a copy of the RTL counted 11,495 reads and 3,563 writes of that memory, and
+  no same-edge read and write of one word in any of the 24 memories over all 15 runs. A copy with
+  the mutant applied passed all twelve runs of the main bench.
+
+Both stay surviving, with the argument in the design review as M1 and M2.
