@@ -13,9 +13,8 @@ gives its ports, registers and protocols.
 
    **Figures of the current layout.** The die and bank sizes, the pin
    positions in the hand-off LEF and the insertion delays in section Clocks
-   come from the routed layouts of both levels built from the layout inputs
-   of commit ``92c57e5``, the first with the north and south ports over the
-   channels. They will be updated after the next layout.
+   come from the routed layouts of both levels built from commit
+   ``60dd1e2``, the layouts of signoff-5.
 
 Hand-off views
 --------------
@@ -192,9 +191,9 @@ banks, which the bank's view carries.
      - TT
      - FF
    * - ``clk`` of the block
-     - 371.7 to 439.2
-     - 286.9 to 334.9
-     - 238.8 to 280.9
+     - 371.4 to 438.0
+     - 286.6 to 335.4
+     - 238.5 to 283.6
    * - ``reg_clk`` of the block
      - 118.5 to 124.6
      - 89.8 to 95.5

@@ -97,6 +97,38 @@ each clock, with no credit for the shared part of the tree, and reports the path
 attempt to drop the gates from ``report_clock_skew`` by disabling their enable arcs gave reports
 that timed register outputs as clock pins, and was taken back.
 
+Whole sign-off
+--------------
+
+The bank's layout with the gated branches first left three M4 violations at the east memory's pin
+edge, on one net, after 64 rounds of the full route::
+
+    [WARNING DRT-9910] 3 violations are left after 6 rounds; this layout does not close.
+    fail rules/Metal_Spacing/M4: 2 ... VDD and net17898 at 127.722 29.076 um
+
+The repair stage now takes the nets of the router's last violations out and routes them again with
+the other nets standing, and ``net17898`` came out clean. Both levels were then run whole, in both
+modes, with ``--record``:
+
+=========================== ==================== ====================
+Figure                      ``amo_bank``         ``salinas_amo``
+=========================== ==================== ====================
+verdict                     SIGNOFF PASS         SIGNOFF PASS
+checks passed               28                   29
+setup at SS                 +24.1 ps             +12.3 ps
+hold at FF                  +10.1 ps             +12.0 ps
+worst data transition, SS   54.1 ps              60.4 ps
+IR drop                     0.415%               0.523%
+power                       28.3 mW              240.8 mW
+cells (synthesis)           23,105               25,764
+=========================== ==================== ====================
+
+The top's setup fell from +72.0 ps at signoff-4 to +12.3 ps, mostly with the trunks held to M4-M6
+(route-8 against route-9). The project's scan shift through every chain, four-state reset
+simulation, workload on the routed netlists, bad-layout case of the layer check and the floorplan
+checks pass on these layouts. The layer check itself fails on the 11 pieces above, and the targets
+check on the flat skew (flat-3 in the flat timing record).
+
 Reset crossings
 ---------------
 

@@ -32,3 +32,30 @@ both corners.
 The script was seen to fail on the top's SPEF given for the banks, which stopped at the SPEF's
 design name, and on the routed bank's SPEF with the placed bank's netlist, which left 20,160 bank
 nets unannotated.
+
+flat-3
+------
+
+flat-3 is ``make flat-timing`` on the netlists and parasitics of signoff-5 of both levels, with the
+clock trees built behind their gates first and the top's ports over the channels. Its skew is that
+of the specification: over the register and SRAM clock pins of each clock, the latest late arrival
+less the earliest early one, with no credit for the shared part of the tree. The path skew of
+``report_clock_skew``, which counts the clock gates' enable checks, is given beside it.
+
+============ ========== ========= ================ ================= ============== ====== ======
+Mode, corner Setup      Hold      Into a bank,     Out of a bank,    Insertion      Skew   Path
+                                  setup and hold   setup and hold    (ps)           (ps)   skew
+============ ========== ========= ================ ================= ============== ====== ======
+func, SS     +6.0 ps    +28.1 ps  +105.3, +209.4   +161.1, +63.3     121.7 - 491.2  125.1  203.3
+func, FF     +256.2 ps  +10.1 ps  +678.2, +88.7    +695.4, +40.5     73.4 - 308.4   76.9   118.6
+shift, SS    +1326 ps   +28.1 ps                                     121.7 - 491.2  125.1  203.3
+shift, FF    +1596 ps   +10.1 ps                                     73.4 - 308.4   76.9   118.6
+============ ========== ========= ================ ================= ============== ====== ======
+
+At SS ``clk`` reaches its registers from 366.0 ps (``u_bank2``) to 491.2 ps (the top's page
+table), and ``reg_clk`` from 121.7 to 147.0 ps. The targets check then failed on the skew at SS
+alone, by 0.1 ps, and passed every other figure. The top's tree reaches the clock pins of
+``u_bank2`` and ``u_bank3`` at about 228 ps and the other banks' at 235 to 239 ps, so balancing
+those two pins to the rest is the next fix. Setup at SS is +6.0 ps flat, on the path from
+``scan_in[3]`` to the scan input of the first flop of ``u_bank1``'s chain, which the functional mode
+still times, now that the scan ports stand in the east channel.

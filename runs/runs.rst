@@ -40,6 +40,7 @@ route-9     ``salinas_amo``       sign-off  +12.3     0          +12.0          
 flat-2      both, flat            flat      +24.1     0          +10.1                                          closure.rst
 signoff-5   ``amo_bank``          sign-off  +24.1     0          +10.1               0     5,849.3              closure.rst
 signoff-5   ``salinas_amo``       sign-off  +12.3     0          +12.0               0     10,451               closure.rst
+flat-3      both, flat            flat      +6.0      0          +10.1                                          flat_timing.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
