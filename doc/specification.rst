@@ -877,9 +877,10 @@ has 45 such tracks, and the fullest, the south-west one, uses 44 of them.
      - 40
      - over the east channel, on M7
 
-Every north and south port other than the clocks has a BUFx6f in the
-channel's first row at its pin, and repeaters down the channel every 42 um
-or so, three stages in all, the last in the row next to the spine. An input
+Every north and south port other than the clocks and the 44 unread input
+bits has a BUFx6f in the channel's first row at its pin, and repeaters down
+the channel every 42 um or so, three stages in all, the last in the row next
+to the spine. An input
 thus sees only its pin's short wire and one buffer input, and an output's
 last stage drives only its pin. No stage drives more than 43 um of wire, which
 keeps every transition within the grade's 70 ps at SS. The tree builder
