@@ -91,7 +91,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Clock tree, routing and GDS of a level
-route_inputs = flow/$(1)/route.mk flow/$(1)/cts.tcl flow/common/cts_repair.tcl flow/common/gated_trees.tcl tools/hooks/clock_layers.tcl tools/hooks/clock_first.tcl
+route_inputs = flow/$(1)/route.mk flow/$(1)/cts.tcl $(route_inputs_$(1)) flow/common/cts_repair.tcl flow/common/gated_trees.tcl tools/hooks/clock_layers.tcl tools/hooks/clock_first.tcl
+route_inputs_salinas_amo := flow/salinas_amo/bank_clocks.tcl
 final_inputs = flow/common/gds_without_dates.py
 final_inputs_salinas_amo := $(call results,amo_bank)/6_final.gds
 

@@ -4,7 +4,7 @@
 # constraints are read again on the built tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_DIR)/../common/cts_repair.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/bank_clocks.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export CTS_GATED_ARGS = -max_slew 30 -max_skew 30
 export CTS_ARGS = -max_slew 30 -max_skew 30 -clk_nets {clk reg_clk}
