@@ -14,7 +14,8 @@ gives its ports, registers and protocols.
    **Figures of the current layout.** The die and bank sizes, the pin
    positions in the hand-off LEF and the insertion delays in section Clocks
    come from the routed layouts of both levels built from commit
-   ``60dd1e2``, the layouts of signoff-5.
+   ``e348931``, the layouts of the top's signoff-6 and the bank's
+   signoff-5.
 
 Hand-off views
 --------------
@@ -191,13 +192,13 @@ banks, which the bank's view carries.
      - TT
      - FF
    * - ``clk`` of the block
-     - 371.4 to 438.0
-     - 286.6 to 335.4
-     - 238.5 to 283.6
+     - 376.3 to 436.0
+     - 287.1 to 332.6
+     - 237.9 to 279.0
    * - ``reg_clk`` of the block
-     - 118.5 to 124.6
-     - 89.8 to 95.5
-     - 73.4 to 78.9
+     - 118.8 to 124.9
+     - 90.0 to 95.7
+     - 73.6 to 79.1
    * - ``clk`` of a bank
      - 186.8 to 223.0
      - 142.9 to 170.9

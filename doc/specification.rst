@@ -973,6 +973,11 @@ Built in one pass, the bank's gates stood near the root with their branches
 padded to the registers' arrival, and a bank's registers arrived about
 330 ps after its clock pin, against about 230 ps now.
 
+After the top's tree is built, the leaf buffer that drives each bank's clock
+pin alone is resized so that every bank pin lies within 2 ps of the latest
+one. The tree builder had left the pins of ``u_bank2`` and ``u_bank3`` about
+10 ps ahead of the rest.
+
 Clock transition is at most 40 ps under the grade. Sign-off holds the
 registers on port paths close to the mean clock arrival, which the port
 budgets count from.

@@ -34,6 +34,7 @@ route-6     trunks held to M4-M7                          0            +51.2 ps 
 route-7     trunks held to M4-M5                          6, 78.0 ps   +40.4 ps   +11.8 ps 8
 route-8     M4-M7, clock trees routed first               0            +51.2 ps   +11.5 ps 57
 route-9     M4-M6, clock trees routed first               0            +12.3 ps   +12.0 ps 11
+route-10    route-9 with the bank clock pins balanced     0            +29.5 ps   +11.5 ps 16
 =========== ============================================= ============ ========== ======== =======
 
 The two pins of route-5 lay on one spine trunk segment, ``spine_420_east_3``, which the router had
@@ -45,7 +46,8 @@ Holding the trunks to M4 and above cured the slew, but the trunks' taps then too
 vertical M7 tracks, and the clock trees stepped between M6 tracks through M5 and M4 (the clock
 jogs column, pieces of 0.04 to 0.15 um that ``make grade-layers`` fails). Holding the trunks to M4
 and M5 left M7 to the clocks but not enough room for the taps. M4 to M6 passes every transition
-and leaves 11 pieces in the gated trees of the top near x = 178 to 192 um, y = 124 to 128 um::
+and leaves 11 pieces (16 in route-10) in the gated trees of the top near x = 178 to 192 um,
+y = 124 to 128 um::
 
     grade_layers: FAIL clknet_0__09081_ has 0.120 um on M4 at 190.368 127.488, away from its pins
 
@@ -97,6 +99,23 @@ each clock, with no credit for the shared part of the tree, and reports the path
 attempt to drop the gates from ``report_clock_skew`` by disabling their enable arcs gave reports
 that timed register outputs as clock pins, and was taken back.
 
+Bank clock pins
+---------------
+
+flat-3 (see the flat timing record) missed the skew at SS by 0.1 ps, 125.1 ps from 366.0 ps in
+``u_bank2`` to 491.2 ps in the top's page table. The top's tree reached the clock pins of ``u_bank2``
+and ``u_bank3`` at 228.5 ps and the other six at 235.3 to 239.0 ps (placed estimate, SS, without
+derates). Each bank pin has a leaf buffer of its own, so ``flow/salinas_amo/bank_clocks.tcl`` now
+resizes that buffer after the tree is built, to bring each pin within 2 ps of the latest one, and
+the repair after the tree follows::
+
+    bank clocks: u_bank2 from clkbuf_leaf_2_clk, BUFx12f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R, -0.1 ps before the latest pin
+    bank clocks: u_bank3 from clkbuf_leaf_3_clk, BUFx12f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R, 1.2 ps before the latest pin
+
+The pins then lie at 237.0 to 239.0 ps. On route-10, flat timing of ``func`` alone (flat-4) gave a
+skew of 115.7 ps at SS and 72.4 ps at FF, and setup of +24.1 ps at SS. The top's own setup at SS
+rose to +29.5 ps, since the banks in the second column now capture a little later.
+
 Whole sign-off
 --------------
 
@@ -108,26 +127,27 @@ edge, on one net, after 64 rounds of the full route::
 
 The repair stage now takes the nets of the router's last violations out and routes them again with
 the other nets standing, and ``net17898`` came out clean. Both levels were then run whole, in both
-modes, with ``--record``:
+modes, with ``--record``. The table gives the bank's signoff-5 and the top's signoff-6, the run of
+route-10 (the top's signoff-5, on route-9, also passed, at +12.3 ps and +12.0 ps):
 
 =========================== ==================== ====================
 Figure                      ``amo_bank``         ``salinas_amo``
 =========================== ==================== ====================
 verdict                     SIGNOFF PASS         SIGNOFF PASS
 checks passed               28                   29
-setup at SS                 +24.1 ps             +12.3 ps
-hold at FF                  +10.1 ps             +12.0 ps
-worst data transition, SS   54.1 ps              60.4 ps
+setup at SS                 +24.1 ps             +29.5 ps
+hold at FF                  +10.1 ps             +11.5 ps
+worst data transition, SS   54.1 ps              61.0 ps
 IR drop                     0.415%               0.523%
 power                       28.3 mW              240.8 mW
 cells (synthesis)           23,105               25,764
 =========================== ==================== ====================
 
-The top's setup fell from +72.0 ps at signoff-4 to +12.3 ps, mostly with the trunks held to M4-M6
-(route-8 against route-9). The project's scan shift through every chain, four-state reset
+The top's setup fell from +72.0 ps at signoff-4 to +12.3 ps with the trunks held to M4-M6 (route-8
+against route-9), and rose to +29.5 ps with the bank clock pins balanced. The project's scan shift through every chain, four-state reset
 simulation, workload on the routed netlists, bad-layout case of the layer check and the floorplan
-checks pass on these layouts. The layer check itself fails on the 11 pieces above, and the targets
-check on the flat skew (flat-3 in the flat timing record).
+checks pass on these layouts, and so do flat timing and the targets check (flat-5 in the flat timing
+record). The layer check itself fails on the 16 pieces above.
 
 Reset crossings
 ---------------

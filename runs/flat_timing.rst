@@ -59,3 +59,23 @@ alone, by 0.1 ps, and passed every other figure. The top's tree reaches the cloc
 those two pins to the rest is the next fix. Setup at SS is +6.0 ps flat, on the path from
 ``scan_in[3]`` to the scan input of the first flop of ``u_bank1``'s chain, which the functional mode
 still times, now that the scan ports stand in the east channel.
+
+flat-4 and flat-5
+-----------------
+
+flat-4 timed ``func`` alone on route-10, the top with its bank clock pins balanced (closure record),
+from its ``--only slack,electrical`` run. flat-5 is ``make flat-timing`` on signoff-6 of the top and
+signoff-5 of the bank, the layouts of the README, and the targets check passes on it.
+
+============ ========== ========= ================ ================= ============== ====== ======
+Mode, corner Setup      Hold      Into a bank,     Out of a bank,    Insertion      Skew   Path
+                                  setup and hold   setup and hold    (ps)           (ps)   skew
+============ ========== ========= ================ ================= ============== ====== ======
+func, SS     +24.1 ps   +27.9 ps  +173.8, +199.3   +167.8, +70.1     122.5 - 485.7  115.7  199.7
+func, FF     +296.4 ps  +10.1 ps  +678.7, +88.4    +697.6, +39.9     74.0 - 301.7   72.4   115.9
+shift, SS    +1424 ps   +27.9 ps  +8924, +199.3    +8918, +70.1      122.5 - 485.7  115.7  199.7
+shift, FF    +1658 ps   +10.1 ps  +9429, +88.4     +9448, +39.9      74.0 - 301.7   72.4   115.9
+============ ========== ========= ================ ================= ============== ====== ======
+
+At SS ``clk`` now reaches its registers from 370.0 ps (``u_bank5``) to 485.7 ps (the top's page
+table). flat-4 gave the same ``func`` figures.

@@ -41,14 +41,18 @@ flat-2      both, flat            flat      +24.1     0          +10.1          
 signoff-5   ``amo_bank``          sign-off  +24.1     0          +10.1               0     5,849.3              closure.rst
 signoff-5   ``salinas_amo``       sign-off  +12.3     0          +12.0               0     10,451               closure.rst
 flat-3      both, flat            flat      +6.0      0          +10.1                                          flat_timing.rst
+route-10    ``salinas_amo``       sign-off  +29.5     0          +11.5               0                          closure.rst
+flat-4      both, flat            flat      +24.1     0          +10.1                                          flat_timing.rst
+signoff-6   ``salinas_amo``       sign-off  +29.5     0          +11.5               0     10,406               closure.rst
+flat-5      both, flat            flat      +24.1     0          +10.1                                          flat_timing.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
 on, overflow is that of the flow's global route and DRC the detailed router's count. Route rows
 give the flow's timing after the clock tree (route-1) or on the extracted route (route-3), with both
 corners in one session; sign-off rows give sign-off's worst setup at SS and hold at FF over both
-modes; route-5 to route-9 are sign-off's slack and electrical checks alone, at SS and FF over both
-modes, on each layout of the closure. flat-2 timed ``func`` alone. signoff-2 of the bank, on the layout of signoff-3 with a GDS that still carried dates, also
+modes; route-5 to route-10 are sign-off's slack and electrical checks alone, at SS and FF over both
+modes, on each layout of the closure. flat-2 and flat-4 timed ``func`` alone. signoff-2 of the bank, on the layout of signoff-3 with a GDS that still carried dates, also
 passed. At the
 plan's 50.22 um the same check gave 74,271.
 

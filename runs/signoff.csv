@@ -19,16 +19,16 @@ salinas_amo,bench_cycles,5830
 salinas_amo,bench_park_cycles_max,6
 salinas_amo,bench_return_per_cycle,2
 salinas_amo,bench_take_per_cycle,2
-salinas_amo,cell_area_um2,10450.7
+salinas_amo,cell_area_um2,10406
 salinas_amo,core_area_um2,141905
 salinas_amo,die_area_um2,142430
 salinas_amo,excepted_endpoints,4608
 salinas_amo,exceptions,12
-salinas_amo,hold_slack_ns,0.011991
+salinas_amo,hold_slack_ns,0.011498
 salinas_amo,max_delays_ns,11.25
 salinas_amo,period_ns,1.25
-salinas_amo,power_mw,240.812
-salinas_amo,setup_slack_ns,0.01225
+salinas_amo,power_mw,240.799
+salinas_amo,setup_slack_ns,0.029544
 salinas_amo,synth_cells,25764
 salinas_amo,timed_endpoints,35566
-salinas_amo,wire_length_um,1.19432e+06
+salinas_amo,wire_length_um,1.19527e+06
