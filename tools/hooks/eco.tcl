@@ -53,6 +53,63 @@ proc eco_report {when} {
 # Repair only slew and capacitance here. Setup and hold are read from sign-off's one-corner sessions,
 # while this session holds both corners and reads hold up to 22 ps worse than sign-off did.
 set limits [eco_report "routed"]
+
+# Give the driver of a held net that misses its slew limit the next faster flavour of the same cell.
+# The spine's repeaters are held from the repair below, and a root that drives both trunks reached
+# 74 ps against 70. The flavours share the footprint and pins, so the wires stay as they are.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] match pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 940 "eco: cannot read the slew report line '$line'"
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc eco_faster {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set swapped {}
+  foreach name [eco_slew_violators] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set faster [eco_faster [[$inst getMaster] getName]]
+      if {$faster eq "" || [$inst getName] in $swapped} {
+        continue
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      if {[$inst swapMaster [[ord::get_db] findMaster $faster]]} {
+        lappend swapped [$inst getName]
+        puts "eco: [$inst getName] to $faster for the slew at $name"
+      }
+      $inst setDoNotTouch $held
+    }
+  }
+  if {![llength $swapped]} {
+    break
+  }
+  set limits [eco_report "round $round of faster held drivers, [llength $swapped] swapped"]
+}
+
 if {$limits == 0} {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
