@@ -6,11 +6,8 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/bank_clocks.tcl
 export LEVEL_SDC = $(SDC_FILE)
-# The tree nets keep single spacing. With the tree builder's double-spaced rule, a root net of a clock
-# gate beside another tree wire on M6 stepped to the next M6 track through M5 and M4, off the grade's
-# clock layers, in 16 places of the spine.
-export CTS_GATED_ARGS = -max_slew 30 -max_skew 30 -apply_ndr none
-export CTS_ARGS = -max_slew 30 -max_skew 30 -apply_ndr none -clk_nets {clk reg_clk}
+export CTS_GATED_ARGS = -max_slew 30 -max_skew 30
+export CTS_ARGS = -max_slew 30 -max_skew 30 -clk_nets {clk reg_clk}
 
 export HOLD_SLACK_MARGIN = 10
 
