@@ -22,15 +22,151 @@ if {[file exists $drc]} {
   }
   close $channel
 }
-if {[llength $knots]} {
-  puts "eco: routing again [llength $knots] nets of the router's violations: [lrange $knots 0 9]"
-  foreach name $knots {
-    set wire [[$block findNet $name] getWire]
+# Route nets again with their old wires taken out, on new global routes if asked
+proc eco_route {names {global 0}} {
+  if {$global} {
+    global_route -start_incremental
+  }
+  foreach name $names {
+    set wire [[$::block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  if {$global} {
+    global_route -end_incremental
+  }
   detailed_route -droute_end_iter 64 -verbose 1
+}
+if {[llength $knots]} {
+  puts "eco: routing again [llength $knots] nets of the router's violations: [lrange $knots 0 9]"
+  eco_route $knots
+}
+
+# Clock tree nets: those that drive only buffers, inverters and clock gates
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  set tree_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {![regexp {^(BUF|INV|ICG|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set tree_only 0
+      }
+    }
+  }
+  if {$loads && $tree_only} {
+    lappend tree_nets $net
+  }
+}
+
+# Wire of a tree net below the clock layers and more than 1 um from every pin of the net
+set clock_bottom [[[[ord::get_db] getTech] findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel]
+set reach [$block getDbUnitsPerMicron]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc eco_boxes {net} {
+  global paths path path_shape
+  set boxes {}
+  if {[$net getWire] eq "NULL"} {
+    return $boxes
+  }
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [[$shape getTechLayer] getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+proc eco_off_layer {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set pieces {}
+  foreach box [eco_boxes $net] {
+    lassign $box level x0 y0 x1 y1
+    if {$level >= $::clock_bottom} {
+      continue
+    }
+    set stub 0
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      if {$x0 >= $px0 - $::reach && $y0 >= $py0 - $::reach && $x1 <= $px1 + $::reach && $y1 <= $py1 + $::reach} {
+        set stub 1
+        break
+      }
+    }
+    if {!$stub} {
+      lappend pieces [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return $pieces
+}
+proc eco_beside {net pieces margin} {
+  foreach box [eco_boxes $net] {
+    lassign $box level x0 y0 x1 y1
+    foreach piece $pieces {
+      lassign $piece px0 py0 px1 py1
+      if {$x1 >= $px0 - $margin && $x0 <= $px1 + $margin && $y1 >= $py0 - $margin && $y0 <= $py1 + $margin} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Route again, with single spacing, each tree net with wire off the clock layers and the double-spaced
+# tree nets within 0.2 um of that wire, and from the third round the signal nets there too, on new
+# global routes. Beside a double-spaced tree wire on M6, such a net stepped to
+# the next M6 track through M5 and M4, off the grade's clock layers. Every tree net built without
+# the double spacing gave a flat clock tree 15 ps later at its last register.
+set near [expr {round(0.2 * $reach)}]
+for {set round 1} {$round <= 4} {incr round} {
+  set pieces {}
+  set jogs {}
+  foreach net $tree_nets {
+    set off [eco_off_layer $net]
+    if {[llength $off]} {
+      lappend jogs $net
+      lappend pieces {*}$off
+    }
+  }
+  if {![llength $jogs]} {
+    break
+  }
+  set neighbours {}
+  foreach net $tree_nets {
+    if {$net ni $jogs && [$net getNonDefaultRule] ne "NULL" && [eco_beside $net $pieces $near]} {
+      lappend neighbours $net
+    }
+  }
+
+  # From the third round on, take up the signal wires beside the pieces as well
+  if {$round >= 3} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} && [eco_beside $net $pieces $near]} {
+        lappend neighbours $net
+      }
+    }
+  }
+  set names [lmap net [concat $jogs $neighbours] {$net getName}]
+  puts "eco: round $round, [llength $pieces] pieces of clock tree wire off the clock layers in\
+    [llength $jogs] nets, routed again with single spacing with [llength $neighbours] beside them: [lrange $names 0 19]"
+  foreach net [concat $jogs $neighbours] {
+    $net setNonDefaultRule NULL
+  }
+  eco_route $names [expr {$round >= 3}]
 }
 
 # Extract the routed wires; the timer takes them through a SPEF file
