@@ -52,7 +52,7 @@ y = 124 to 128 um::
     grade_layers: FAIL clknet_0__09081_ has 0.120 um on M4 at 190.368 127.488, away from its pins
 
 Routing the clock trees first did not move them, so they come from the global routes' guides.
-They stay open in ``signoff/pending`` under ``grade-layers``.
+They are mended below, in `Clock wire off the clock layers`_.
 
 Clock trees behind the gates
 ----------------------------
@@ -147,7 +147,59 @@ The top's setup fell from +72.0 ps at signoff-4 to +12.3 ps with the trunks held
 against route-9), and rose to +29.5 ps with the bank clock pins balanced. The project's scan shift through every chain, four-state reset
 simulation, workload on the routed netlists, bad-layout case of the layer check and the floorplan
 checks pass on these layouts, and so do flat timing and the targets check (flat-5 in the flat timing
-record). The layer check itself fails on the 16 pieces above.
+record). The layer check itself failed on the 16 pieces above, which the next section mends.
+
+Clock wire off the clock layers
+-------------------------------
+
+Each of the 16 pieces lay where a clock gate's root net changed M6 tracks by one track, beside
+another tree wire on M6, mostly just west or east of an M7 supply pair. The tree builder gives the
+top's tree nets a double-spaced rule (64 nm on M6), so a tree wire may not take the track next to
+another one, and the router made the one-track step on M5 and M4 (near ``clknet_0__09079_``)::
+
+    M6 191.488 125.184 195.100 125.216    (clknet_0__09079_)
+    M5 195.072 125.184 195.096 125.212
+    M4 195.072 125.184 195.192 125.208
+    M6 195.164 125.248 196.512 125.280
+    M6 195.200 125.120 195.744 125.152    (clknet_2_1__f__09066_, the wire beside it)
+
+Three layouts were tried:
+
+=========== ================================================ ========== ========== ======== ========
+Run         Layout                                           Pieces     Setup SS   Hold FF  Flat
+                                                                                            skew SS
+=========== ================================================ ========== ========== ======== ========
+route-10    double-spaced trees (signoff-6)                  16         +29.5 ps   +11.5 ps 115.7 ps
+route-11    every tree net single-spaced                     0          +36.2 ps   +10.9 ps
+route-12    route-11, faster held spine drivers              0          +36.2 ps   +10.9 ps 126.6 ps
+route-13    route-10, off-layer nets rerouted single-spaced  0          +29.0 ps   +11.5 ps 116.9 ps
+=========== ================================================ ========== ========== ======== ========
+
+route-11 built every tree net without the rule. The pieces went, but six spine pins missed the slew
+limit by up to 2.2 ps at SS, on root repeaters that drive both trunks and on two taps into banks 2
+and 3, whose nets are held from the routed repair::
+
+    spine_106_tap_190_repeater/A            0.070000    0.072157   -0.002157 (VIOLATED)
+
+The repair stage now gives such a held driver the next faster flavour of its cell, which keeps its
+footprint and wires, and route-12 passed every transition. Flat timing of ``func`` (flat-6) then
+put the tree's last register at 500.8 ps against 485.7 ps, and the skew at SS at 126.6 ps, over the
+specification's 125 ps. The double-spaced rule was kept.
+
+route-13 mends the pieces on the routed layout. The repair stage takes each tree net with wire off
+the clock layers, drops its rule and routes it again with the double-spaced tree nets within
+0.2 um of the pieces. The counts went from 16 pieces in 8 nets to 7 in 3 and to 3 in 1, where
+``clknet_1_0_0__09066_`` stepped again a few microns away each time. From the third round the
+signal nets within 0.2 um are routed again too, on new global routes, and the fourth round found
+no piece::
+
+    eco: round 3, 3 pieces of clock tree wire off the clock layers in 1 nets, routed again with single spacing with 30 beside them: ...
+    grade_layers: ok non-leaf clock wire on M6 and M7 but for pin-access stubs
+    grade_layers: PASS
+
+Slack and transition pass at every corner on route-13 (``--only slack,electrical``), and flat timing
+of ``func`` (flat-7) gives +24.1 ps of setup at SS, +10.1 ps of hold at FF, and a skew of 116.9 ps
+at SS and 73.2 ps at FF. The whole sign-off of this layout is the release run.
 
 Reset crossings
 ---------------

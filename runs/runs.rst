@@ -45,14 +45,19 @@ route-10    ``salinas_amo``       sign-off  +29.5     0          +11.5          
 flat-4      both, flat            flat      +24.1     0          +10.1                                          flat_timing.rst
 signoff-6   ``salinas_amo``       sign-off  +29.5     0          +11.5               0     10,406               closure.rst
 flat-5      both, flat            flat      +24.1     0          +10.1                                          flat_timing.rst
+route-11    ``salinas_amo``       sign-off  +36.2     0          +10.9               0                          closure.rst
+route-12    ``salinas_amo``       sign-off  +36.2     0          +10.9               0                          closure.rst
+flat-6      both, flat            flat      +24.1     0          +10.1                                          closure.rst
+route-13    ``salinas_amo``       sign-off  +29.0     0          +11.5               0                          closure.rst
+flat-7      both, flat            flat      +24.1     0          +10.1                                          closure.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
 on, overflow is that of the flow's global route and DRC the detailed router's count. Route rows
 give the flow's timing after the clock tree (route-1) or on the extracted route (route-3), with both
 corners in one session; sign-off rows give sign-off's worst setup at SS and hold at FF over both
-modes; route-5 to route-10 are sign-off's slack and electrical checks alone, at SS and FF over both
-modes, on each layout of the closure. flat-2 and flat-4 timed ``func`` alone. signoff-2 of the bank, on the layout of signoff-3 with a GDS that still carried dates, also
+modes; route-5 to route-13 are sign-off's slack and electrical checks alone, at SS and FF over both
+modes, on each layout of the closure. flat-2, flat-4, flat-6 and flat-7 timed ``func`` alone. signoff-2 of the bank, on the layout of signoff-3 with a GDS that still carried dates, also
 passed. At the
 plan's 50.22 um the same check gave 74,271.
 
