@@ -20,7 +20,8 @@ KIT_RC := $(PLATFORM_DIR)/setRC.tcl
 SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.04
 
-# Bank view for the top, once the flow has written it; the top takes the bank as a black box until then
+# Bank view for the top. The top Makefile builds it before the top's synthesis. Its presence is never
+# tested while make reads the files, since a clean build would then take the bank as a black box.
 AMO_BANK_LIB ?= $(BUILD_DIR)/amo_bank/results/asap7/amo_bank/base/amo_bank_slow.lib
 
 GATESYN_VERSION := $(shell gatesyn --version 2>/dev/null)
@@ -34,9 +35,9 @@ SYNTH_FILES_salinas_amo = $(call design_files,salinas_amo)
 SYNTH_RESETS_amo_bank := rst_n
 SYNTH_RESETS_salinas_amo := rst_n reg_rst_n
 SYNTH_MACRO_LIBS_amo_bank := $(MEMORY_LIB)
-SYNTH_MACRO_LIBS_salinas_amo := $(MEMORY_LIB) $(wildcard $(AMO_BANK_LIB))
+SYNTH_MACRO_LIBS_salinas_amo := $(MEMORY_LIB) $(AMO_BANK_LIB)
 SYNTH_BLACKBOXES_amo_bank :=
-SYNTH_BLACKBOXES_salinas_amo := $(if $(wildcard $(AMO_BANK_LIB)),,amo_bank)
+SYNTH_BLACKBOXES_salinas_amo :=
 
 .PHONY: FORCE synth equiv
 FORCE:
