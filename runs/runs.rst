@@ -50,6 +50,10 @@ route-12    ``salinas_amo``       sign-off  +36.2     0          +10.9          
 flat-6      both, flat            flat      +24.1     0          +10.1                                          closure.rst
 route-13    ``salinas_amo``       sign-off  +29.0     0          +11.5               0                          closure.rst
 flat-7      both, flat            flat      +24.1     0          +10.1                                          closure.rst
+release-1   ``salinas_amo``       sign-off  +86.5     0          +7.2                0     10,509               release.rst
+release-2   ``amo_bank``          sign-off  +24.1     0          +10.1               0     5,849.3              release.rst
+release-2   ``salinas_amo``       sign-off  +29.0     0          +11.5               0     10,406               release.rst
+release-2   both, flat            flat      +24.1     0          +10.1                                          release.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1

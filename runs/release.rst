@@ -1,0 +1,95 @@
+Release 1.0
+===========
+
+The release was built by ``make signoff`` from a clean clone of commit ``cc8f5a2`` with an empty
+build folder, at 8 layout threads, with nothing else running on the machine. ``make signoff`` builds
+both levels, runs the whole sign-off of the bank and of the top, and then the project's own checks
+of the routed levels.
+
+First attempt
+-------------
+
+release-1, from a clean clone of commit ``97fadb6``, passed the bank and failed the top on one
+check, ``record``::
+
+    fail setup_slack_ns: 0.086494, recorded as 0.029544 (within 0.025)
+    fail wire_length_um: 1.2323e+06, recorded as 1.1953e+06 (within 2.39e+04)
+    SIGNOFF FAIL salinas_amo (not signed off): 29 passed; failed: record
+
+Its top had 26,052 cells from synthesis, where the recorded one had 25,764. The synthesis rule
+tested for the bank's slow Liberty while make read its files, before the bank was built, so a
+build from an empty folder synthesized the top with the bank as a black box. A build that already
+held the view, as the working build folder did, synthesized it against the view. The top now always
+reads the view, which the Makefile builds first (commit ``cc8f5a2``). The run was stopped during
+flat timing, and its figures are not release figures.
+
+Release run
+-----------
+
+release-2 rebuilt every stage. Its netlists and DEF files of both levels are byte for byte those of
+the working build of the same commit (route-13 for the top).
+
+=================================== ==================== ==================== =====================
+Figure                              ``amo_bank``         ``salinas_amo``      README before
+=================================== ==================== ==================== =====================
+verdict                             SIGNOFF PASS, 29     SIGNOFF PASS, 30
+setup at SS                         +24.1 ps             +29.0 ps             +24.1 and +29.5 ps
+hold at FF                          +10.1 ps             +11.5 ps             +10.1 and +11.5 ps
+worst data transition at SS         54.1 ps              61.0 ps              54.1 and 61.0 ps
+clock transition at TT              21.0 ps              22.8 ps              21.0 and 22.8 ps
+static IR drop                      0.415%               0.523%               0.415% and 0.523%
+power                               28.3 mW              240.8 mW             28.3 and 240.8 mW
+cells from synthesis                23,105               25,764               23,105 and 25,764
+die area                            11,647 um2           142,430 um2          same
+SLVT share of placed cells          6.8%                 5.6%                 6.8% and 6.5%
+mutants caught, all and control     93.3% and 95.0%      93.3% and 100%       93.3% and 100% (top)
+lines and branches covered          100% and 100%        100% and 99.8%       100% and 99.8% (top)
+=================================== ==================== ==================== =====================
+
+The top's setup at SS is 0.5 ps below the README's, which came from signoff-6 on route-10, the
+layout before the clock wire was rerouted. Its SLVT share fell from 6.5% to 5.6%, read by the
+targets check of this run. The other figures match.
+
+The bank's sign-off and the top's sign-off both end in ``SIGNOFF PASS``::
+
+    SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks then ran on the routed levels:
+
+=============================== ======================================================================
+Step                            Result
+=============================== ======================================================================
+``scan-shift`` (routed)         2 chains of the bank and 19 of the top shifted, 0 failed
+``reset-four-state``            both resets, ``rst_n`` alone and ``reg_rst_n`` alone pass, 0 unknown
+``grade-layers``                PASS at both levels, non-leaf clock wire on M5-M6 and M6-M7
+``grade-layers-bad``            the check failed on both bad copies and named every fault
+``flat-timing``                 setup +24.1 ps at SS, hold +10.1 ps at FF, insertion 486.9 ps at SS,
+                                skew 116.9 ps at SS and 73.2 ps at FF, the same in both modes
+``targets``                     PASS at both levels
+``workload-routed``             2.000 taken and 2.000 returned a cycle, park at most 6 cycles,
+                                12.5% of each in every bank, and the three reset runs pass
+=============================== ======================================================================
+
+The run ended with ``signoff: every step passed`` after 83 minutes and 25 seconds.
+
+Release bars
+------------
+
+After release-2, each level was run once more on the same build with ``signoff run --release``, which
+applies the release bars and fails any open item, each with an ``--out`` of its own and one at a
+time. ``signoff/pending`` has no row. The project's landing checks (``.ci/run``) ran on a clean
+clone of ``cc8f5a2`` beside the bank's run (11 passed, 0 failed, 18 minutes), and ``make handoff``
+beside the top's (31 files and ``MANIFEST.csv``, exit 0)::
+
+    SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's run took 14 minutes and the top's 45, longer than in release-2 because the landing
+checks and the hand-off ran beside them. The hand-off manifest marks the tree as changed, since
+``make all`` had redrawn the top's routed picture in ``runs/``, the only file of the clone that
+differed from the commit. That picture is the one now in ``runs/``.
+
+``runs/signoff.csv`` still holds the figures of signoff-5 (bank) and signoff-6 (top), written with
+``--record``. The ``record`` check of release-2 and of both release-bar runs found every figure of
+this build within its bounds of them, so the file was not written again.
