@@ -67,6 +67,7 @@ $(call results,$(1))/3_place.odb $(call results,$(1))/3_place.def &: $(call stam
 	$$(call layout_flow,$(1),do-place)
 
 $(call results,$(1))/2_floorplan.sdc: $(call results,$(1))/2_floorplan.odb
+$(call results,$(1))/3_place.sdc: $(call results,$(1))/3_place.odb
 
 .PHONY: floorplan-$(1) place-$(1) check-$(1) timing-$(1)
 floorplan-$(1): $(call results,$(1))/2_floorplan.odb
@@ -191,8 +192,6 @@ $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 .PHONY: top-views
 top-views: $(call level_views,salinas_amo)
 
-$(call results,amo_bank)/3_place.sdc: $(call results,amo_bank)/3_place.odb
-
 # Pictures of the placed levels
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
@@ -208,12 +207,16 @@ ci:
 
 # Whole sign-off of each level, bank first, then the project's own checks of the routed levels.
 # Every step runs, and the target fails if any of them failed.
+# The steps call make as $(MAKE_COMMAND), never as $(MAKE), because make runs a recipe line that names
+# $(MAKE) even under make -n, and this line would then run the sign-off. The sub-makes still get the
+# flags, the command line's variables and make 4.4's fifo jobserver through MAKEFLAGS.
 .PHONY: signoff
 signoff: all
 	@failed=""; \
 	for step in "signoff run signoff/amo_bank.toml" "signoff run signoff/salinas_amo.toml" \
-	  "$(MAKE) scan-shift SCAN_STAGE=6_final" "$(MAKE) reset-four-state" "$(MAKE) grade-layers" "$(MAKE) grade-layers-bad" \
-	  "$(MAKE) flat-timing" "$(MAKE) targets" "$(MAKE) workload-routed"; do \
+	  "$(MAKE_COMMAND) scan-shift SCAN_STAGE=6_final" "$(MAKE_COMMAND) reset-four-state" "$(MAKE_COMMAND) grade-layers" \
+	  "$(MAKE_COMMAND) grade-layers-bad" "$(MAKE_COMMAND) flat-timing" "$(MAKE_COMMAND) targets" \
+	  "$(MAKE_COMMAND) workload-routed"; do \
 	  echo "signoff: $$step"; $$step || failed="$$failed, $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed$${failed#,}"; exit 1; fi; \

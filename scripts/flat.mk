@@ -16,8 +16,10 @@ FLAT_THREADS ?= 4
 FLAT_TIMER ?= sta
 
 # Kit libraries of both levels, as their flow settings list them, and the register file
-flat_kit_libs = $(filter-out $(2):,$(shell MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) BUILD_DIR=$(BUILD_DIR) print-$(2)))
+# The recipe's shell asks the stock flow for them, not $(shell), so that make -n starts no flow.
+flat_kit_libs = $$(MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) BUILD_DIR=$(BUILD_DIR) print-$(2) | \
+  sed 's/^$(2)://')
 FLAT_MEMORY_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 FLAT_LIBS_SLOW = $(call flat_kit_libs,salinas_amo,WC_NLDM_LIB_FILES) $(call flat_kit_libs,amo_bank,WC_NLDM_LIB_FILES) \
   $(FLAT_MEMORY_LIB)

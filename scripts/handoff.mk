@@ -116,12 +116,12 @@ $(HANDOFF_SCRATCH) $(HANDOFF_DIR)/constraints $(addprefix $(HANDOFF_DIR)/,$(LEVE
 	mkdir -p $@
 
 # Rewrite a session script only when its text changes, so that its sessions rerun on new content
-$(HANDOFF_SCRATCH)/export.tcl: FORCE | $(HANDOFF_SCRATCH)
-	$(file >$@.new,$(value handoff_export_tcl))
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+# The shell writes the text, not $(file), because make expands a recipe even under make -n.
+$(HANDOFF_SCRATCH)/export.tcl: export HANDOFF_SCRIPT_TEXT := $(value handoff_export_tcl)
+$(HANDOFF_SCRATCH)/constraints.tcl: export HANDOFF_SCRIPT_TEXT := $(value handoff_constraints_tcl)
 
-$(HANDOFF_SCRATCH)/constraints.tcl: FORCE | $(HANDOFF_SCRATCH)
-	$(file >$@.new,$(value handoff_constraints_tcl))
+$(HANDOFF_SCRATCH)/export.tcl $(HANDOFF_SCRATCH)/constraints.tcl: FORCE | $(HANDOFF_SCRATCH)
+	@printf '%s\n' "$$HANDOFF_SCRIPT_TEXT" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Views of a level
