@@ -65,6 +65,10 @@ module amo_page_table
   logic [1:0][PAGE_ENTRIES-1:0]                    returned;
   logic [PAGE_ENTRIES-1:0][PAGE_COUNT_BITS-1:0]    count_next;
   logic [PAGE_ENTRIES-1:0][1:0]                    pending;
+  logic [PAGE_ENTRIES-1:0][FREE_COUNT_BITS-1:0]    free_tree;
+  logic [FREE_COUNT_BITS-1:0]                      free_left;
+  logic [FREE_COUNT_BITS-1:0]                      free_right;
+  logic                                            free_carry;
 
   // Register the notice first, because it arrives late in the cycle. Comparing it one
   // cycle later with the table alone matches exactly the pages of transfers up to the
@@ -224,12 +228,30 @@ module amo_page_table
     assign entry_page[i] = stored;
   end
 
-  // count free entries
+  // Count the free entries in a tree of adders written out as gates, adding pairs of counts at
+  // each level. Synthesis rebuilds a count written as a sum in a form of its own, which the
+  // register-by-register comparison with the RTL can't prove, but keeps gates as written.
   always_comb begin
-    free_count = '0;
+    free_tree = '0;
+    free_left = '0;
+    free_right = '0;
+    free_carry = 1'b0;
     for (int i = 0; i < PAGE_ENTRIES; i++) begin
-      free_count = free_count + FREE_COUNT_BITS'(~entry_valid[i]);
+      free_tree[i][0] = ~entry_valid[i];
     end
+    for (int level = 1; level <= PAGE_BITS; level++) begin
+      for (int node = 0; node < (PAGE_ENTRIES >> level); node++) begin
+        free_left = free_tree[2 * node];
+        free_right = free_tree[2 * node + 1];
+        free_carry = 1'b0;
+        for (int b = 0; b < level; b++) begin
+          free_tree[node][b] = free_left[b] ^ free_right[b] ^ free_carry;
+          free_carry = (free_left[b] & free_right[b]) | (free_carry & (free_left[b] ^ free_right[b]));
+        end
+        free_tree[node][level] = free_carry;
+      end
+    end
+    free_count = free_tree[0];
   end
 
   assign resolved = entry_resolved;
