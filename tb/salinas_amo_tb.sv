@@ -169,6 +169,53 @@ module salinas_amo_tb;
   longint traffic_left;
   bit [7:0] word_kind[word_key_t];
 
+  // full-table workload: each word of a bank from its birth until its bank frees its entry
+  typedef struct {
+    bit [47:0] address;
+    bit [7:0] opcode;
+    int bank;
+    int sent;
+    longint last_sent;
+  } full_word_t;
+
+  localparam int FULL_JOIN_MARGIN = 8;
+  localparam real FULL_SHARE_MIN = 0.85;
+
+  // A bank frees a word's entry as the word's last atomic enters its return pipeline. At two returns
+  // a cycle, that pipeline and the return crossbar then hold six of the bank's returns, so the entry
+  // is free from one cycle before the return five places before the word's last one, in the bank's
+  // order, leaves the unit. A word's first atomic writes its entry at the end of stage L, five edges
+  // after its transfer.
+  localparam int FULL_RETURNS_INSIDE = 6;
+  localparam int FULL_LOOKUP_EDGES = 5;
+
+  // Joins of one word go at least 4 cycles apart, since same-word FP32 adds combine one every
+  // three cycles and a closer one would stall the intake.
+  localparam int FULL_SAME_WORD_CYCLES = 4;
+
+  full_word_t full_words[int];
+  int full_live[$];
+  int full_bank_words[8];
+  int full_page_words[8];
+  int full_word_count;
+  int full_word_limit;
+  int full_notice_delay;
+  int full_page_cycles;
+  int full_returns_left;
+  page_t full_page;
+  longint full_page_start;
+  int full_birth_bank;
+  int full_step[2];
+  bit full_on;
+  bit full_measuring;
+  longint full_gaps;
+  longint full_births;
+  longint full_stalls;
+  int full_words_max[8];
+  longint full_table_full[8];
+  longint full_table_sum[8];
+  int full_table_max[8];
+
   // clocks
   initial begin
     clk_period = 1.25;
@@ -775,22 +822,22 @@ module salinas_amo_tb;
   // runs
 
   // share of the window's atomics that each bank took and returned
-  function automatic void report_bank_shares(longint bank_taken[8], longint bank_returned[8], longint takes,
-                                            longint returns);
+  function automatic void report_bank_shares(string label, longint bank_taken[8], longint bank_returned[8],
+                                            longint takes, longint returns);
     longint taken_sum;
     longint returned_sum;
     taken_sum = 0;
     returned_sum = 0;
-    $display("workload: bank  taken  share  returned  share");
+    $display("%s: bank  taken  share  returned  share", label);
     for (int bank = 0; bank < 8; bank++) begin
-      $display("workload: %4d %6d %5.1f%% %9d %5.1f%%", bank, bank_taken[bank],
+      $display("%s: %4d %6d %5.1f%% %9d %5.1f%%", label, bank, bank_taken[bank],
                100.0 * real'(bank_taken[bank]) / real'(takes > 0 ? takes : 1), bank_returned[bank],
                100.0 * real'(bank_returned[bank]) / real'(returns > 0 ? returns : 1));
       taken_sum += bank_taken[bank];
       returned_sum += bank_returned[bank];
     end
     if (taken_sum != takes || returned_sum != returns)
-      board.error($sformatf("workload: banks took %0d and returned %0d, the ports %0d and %0d", taken_sum,
+      board.error($sformatf("%s: banks took %0d and returned %0d, the ports %0d and %0d", label, taken_sum,
                             returned_sum, takes, returns));
   endfunction
 
@@ -879,7 +926,7 @@ module salinas_amo_tb;
       board.error($sformatf("workload left its envelope: %0d live words in a bank", board.bank_live_max));
     if (real'(board.park_time_sum) / real'(board.park_time_count) > 512.0)
       board.error("workload left its envelope: mean park time over 512 cycles");
-    report_bank_shares(bank_taken, bank_returned, takes, returns);
+    report_bank_shares("workload", bank_taken, bank_returned, takes, returns);
     $display("FIGURE take_per_cycle %0.3f", take_rate);
     $display("FIGURE return_per_cycle %0.3f", return_rate);
     $display("FIGURE park_cycles_max %0d", park_max[4:0]);
@@ -887,6 +934,419 @@ module salinas_amo_tb;
     wait_idle(4000, "workload");
     board.close_words();
     check_idle_registers("workload");
+  endtask
+
+  // A word takes more atomics only while its page's notice is at least FULL_JOIN_MARGIN cycles
+  // away, so that each join reaches stage L before the entry can close. Later, it would need an
+  // entry of its own behind the closed one, which the bench's count of words would miss.
+  function automatic bit full_joinable(int word);
+    page_t page;
+    page = page_of(full_words[word].address);
+    if (cycle - full_words[word].last_sent < FULL_SAME_WORD_CYCLES)
+      return 1'b0;
+    if (!board.page_first_taken.exists(page))
+      return 1'b1;
+    return board.page_first_taken[page] + full_notice_delay > cycle + FULL_JOIN_MARGIN;
+  endfunction
+
+  // show a word's atomics and L2 operations against its page's notice
+  function automatic void full_describe(int word);
+    word_key_t key;
+    page_t page;
+    longint first_taken;
+    longint last_notice;
+    int unsigned ids[$];
+    l2_record_t records[$];
+    key = key_of(full_words[word].address);
+    page = page_of(full_words[word].address);
+    first_taken = -1;
+    last_notice = -1;
+    if (board.page_first_taken.exists(page))
+      first_taken = board.page_first_taken[page];
+    if (board.page_last_notice.exists(page))
+      last_notice = board.page_last_notice[page];
+    $display("workload_full: word %012x of bank %0d, %0d atomics, %0d L2 operations, page %09x taken first at %0d, last notice at %0d",
+             full_words[word].address, full_words[word].bank, full_words[word].sent,
+             board.operations_on(full_words[word].address), page, first_taken, last_notice);
+    if (board.order0.exists(key))
+      ids = board.order0[key];
+    if (board.order1.exists(key))
+      ids = {ids, board.order1[key]};
+    foreach (ids[n])
+      $display("  %s", board.describe(ids[n]));
+    if (board.l2_log.exists(key))
+      records = board.l2_log[key];
+    foreach (records[n])
+      $display("  L2 %s operand %016x tag %06x answered at %0d", op_name(records[n].opcode), records[n].operand,
+               records[n].tag, records[n].cycle);
+  endfunction
+
+  // Retire a word once no more than full_returns_left of its returns are outstanding. With six, its
+  // bank frees the entry 2 to 6 cycles later, as a bank's returns leave every 3 to 7 cycles, and a
+  // word started now transfers 2 cycles later and writes its entry 5 edges after that, once the
+  // entry is free. A word of fewer than seven atomics retires at its first return, after its free.
+  function automatic void full_retire();
+    int kept[$];
+    int word;
+    int taken;
+    int waiting;
+    word_key_t key;
+    foreach (full_live[n]) begin
+      word = full_live[n];
+      key = key_of(full_words[word].address);
+      taken = 0;
+      if (board.order0.exists(key))
+        taken += board.order0[key].size();
+      if (board.order1.exists(key))
+        taken += board.order1[key].size();
+      waiting = -1;
+      if (board.key_waiting.exists(key))
+        waiting = board.key_waiting[key];
+      if (taken == full_words[word].sent && waiting < taken && waiting <= full_returns_left)
+        full_bank_words[full_words[word].bank]--;
+      else
+        kept.push_back(word);
+    end
+    full_live = kept;
+  endfunction
+
+  // start a word in a bank of the current page
+  function automatic void full_birth(int port, int bank);
+    bit [7:0] kinds[9] = '{ADD, UMAX, XOR, FADD, SMIN, OR, AND, SMAX, UMIN};
+    full_word_t word;
+    if (full_page_words[bank] >= 64) begin
+      full_page++;
+      full_page_start = cycle;
+      full_page_words = '{default: 0};
+    end
+    word.address = word_address(full_page, bank, full_page_words[bank]);
+    word.opcode = kinds[full_word_count % 9];
+    if (word.opcode == FADD)
+      word.address[2] = 1'((full_word_count / 9) % 2);
+    word.bank = bank;
+    word.sent = 1;
+    word.last_sent = cycle;
+    full_page_words[bank]++;
+    full_words[full_word_count] = word;
+    full_live.push_back(full_word_count);
+    full_bank_words[bank]++;
+    full_word_count++;
+    if (full_measuring)
+      full_births++;
+    void'(send(port, word.opcode, word.address, random_operand(word.opcode), 64'h0, 0));
+  endfunction
+
+  // A bank with fewer words than its table holds gets a new word first, in turn. Otherwise the
+  // port's bank, four apart from the other port's, has its least-used open word joined, and
+  // the next banks stand in when it has none.
+  function automatic void full_send(int port);
+    int bank;
+    int word;
+    int chosen;
+    int fewest;
+    for (int n = 0; n < 8; n++) begin
+      bank = (full_birth_bank + n) % 8;
+      if (full_bank_words[bank] < full_word_limit) begin
+        full_birth(port, bank);
+        full_birth_bank = (bank + 1) % 8;
+        full_step[port]++;
+        return;
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      bank = (full_step[port] + 4 * port + n) % 8;
+      chosen = -1;
+      fewest = 0;
+      foreach (full_live[i]) begin
+        word = full_live[i];
+        if (full_words[word].bank == bank && full_joinable(word) && (chosen < 0 || full_words[word].sent < fewest)) begin
+          chosen = word;
+          fewest = full_words[word].sent;
+        end
+      end
+      if (chosen >= 0) begin
+        full_words[chosen].sent++;
+        full_words[chosen].last_sent = cycle;
+        full_step[port]++;
+        void'(send(port, full_words[chosen].opcode, full_words[chosen].address,
+                   random_operand(full_words[chosen].opcode), 64'h0, 0));
+        return;
+      end
+    end
+    if (full_measuring)
+      full_gaps++;
+  endfunction
+
+  // Act just after each edge, once the returns of that edge are counted, and keep one word
+  // behind the offered one at each port, so that a new word transfers two edges later.
+  task automatic full_traffic_loop();
+    while (full_on) begin
+      @(posedge clk);
+      #0.05;
+      if (full_measuring) begin
+        if ((req0_valid && !req0_ready) || (req1_valid && !req1_ready))
+          full_stalls++;
+        for (int bank = 0; bank < 8; bank++)
+          if (full_bank_words[bank] > full_words_max[bank])
+            full_words_max[bank] = full_bank_words[bank];
+      end
+      full_retire();
+      if (cycle - full_page_start >= full_page_cycles) begin
+        full_page++;
+        full_page_start = cycle;
+        full_page_words = '{default: 0};
+      end
+      if (full_on && u_req0.queued() < 2)
+        full_send(0);
+      if (full_on && u_req1.queued() < 2)
+        full_send(1);
+    end
+  endtask
+
+  // Rebuild each bank's ordering table over the window from the ports. A word holds an entry from
+  // FULL_LOOKUP_EDGES after its first transfer until one cycle before the return that comes
+  // FULL_RETURNS_INSIDE - 1 places before its last one, in its bank's order of returns.
+  function automatic void full_table_from_ports(longint window_start, longint window_end);
+    longint returns[$];
+    longint first_taken[int];
+    longint last_return[int];
+    int position[longint];
+    int change[];
+    int unsigned ids[$];
+    word_key_t key;
+    longint hold_from;
+    longint hold_until;
+    int in_use;
+    int length;
+    length = int'(window_end - window_start);
+    full_table_full = '{default: 0};
+    full_table_sum = '{default: 0};
+    full_table_max = '{default: 0};
+    for (int bank = 0; bank < 8; bank++) begin
+      // gather the bank's words and its returns in order
+      returns.delete();
+      first_taken.delete();
+      last_return.delete();
+      position.delete();
+      foreach (full_words[word])
+        if (full_words[word].bank == bank) begin
+          key = key_of(full_words[word].address);
+          ids.delete();
+          if (board.order0.exists(key))
+            ids = board.order0[key];
+          if (board.order1.exists(key))
+            ids = {ids, board.order1[key]};
+          foreach (ids[n]) begin
+            returns.push_back(board.atomics[ids[n]].return_cycle);
+            if (!first_taken.exists(word) || board.atomics[ids[n]].taken_cycle < first_taken[word])
+              first_taken[word] = board.atomics[ids[n]].taken_cycle;
+            if (!last_return.exists(word) || board.atomics[ids[n]].return_cycle > last_return[word])
+              last_return[word] = board.atomics[ids[n]].return_cycle;
+          end
+        end
+      returns.sort();
+      foreach (returns[n])
+        position[returns[n]] = n;
+
+      // count the entries in use in each cycle of the window
+      change = new[length + 1];
+      foreach (first_taken[word]) begin
+        hold_from = first_taken[word] + FULL_LOOKUP_EDGES;
+        hold_until = last_return[word];
+        if (position[last_return[word]] >= FULL_RETURNS_INSIDE - 1)
+          hold_until = returns[position[last_return[word]] - (FULL_RETURNS_INSIDE - 1)] - 1;
+        if (hold_from < window_start)
+          hold_from = window_start;
+        if (hold_until > window_end)
+          hold_until = window_end;
+        if (hold_from < hold_until) begin
+          change[hold_from - window_start]++;
+          change[hold_until - window_start]--;
+        end
+      end
+      in_use = 0;
+      for (int step = 0; step < length; step++) begin
+        in_use += change[step];
+        full_table_sum[bank] += in_use;
+        if (in_use >= ORDER_ENTRIES)
+          full_table_full[bank]++;
+        if (in_use > full_table_max[bank])
+          full_table_max[bank] = in_use;
+      end
+    end
+  endfunction
+
+  // Sustained workload that keeps ORDER_ENTRIES words in every bank. A new word starts in a bank when
+  // the returns at the ports show that a replay is about to free an entry, so its first atomic
+  // reaches stage L just after the free, and every other atomic joins an open word. A page's notice
+  // comes a fixed delay after its first atomic, and a new page starts every few cycles.
+  task automatic test_workload_full();
+    int warm_cycles;
+    int window_cycles;
+    longint window_start;
+    longint window_end;
+    longint takes_start;
+    longint returns_start;
+    longint operations_start;
+    longint takes;
+    longint returns;
+    longint operations;
+    bit [31:0] park_max;
+    real take_rate;
+    real return_rate;
+    real full_share;
+    real full_share_min;
+    int words_max;
+    int table_max;
+    int split_words;
+    longint bank_taken_start[8];
+    longint bank_returned_start[8];
+    longint bank_taken[8];
+    longint bank_returned[8];
+
+    warm_cycles = 1024;
+    window_cycles = 4096;
+    full_word_limit = ORDER_ENTRIES;
+    full_returns_left = FULL_RETURNS_INSIDE;
+
+    // A bank takes a quarter of an atomic a cycle, so a notice 28 cycles an entry after a page's
+    // first atomic gives words of about eight atomics. That is enough for the retire rule and
+    // leaves 14 such words within the 128 park slots. A page every 2 cycles an entry keeps about
+    // 20 pages held.
+    full_notice_delay = 28 * ORDER_ENTRIES;
+    full_page_cycles = 2 * ORDER_ENTRIES;
+    void'($value$plusargs("warm=%d", warm_cycles));
+    void'($value$plusargs("window=%d", window_cycles));
+    void'($value$plusargs("live_words=%d", full_word_limit));
+    void'($value$plusargs("returns_left=%d", full_returns_left));
+    void'($value$plusargs("notice_delay=%d", full_notice_delay));
+    void'($value$plusargs("page_cycles=%d", full_page_cycles));
+    $display("workload_full: ORDER_ENTRIES %0d, %0d words a bank, a word retired at %0d returns outstanding, notice %0d cycles after a page's first atomic, a new page every %0d cycles",
+             ORDER_ENTRIES, full_word_limit, full_returns_left, full_notice_delay, full_page_cycles);
+
+    quiet_environment();
+    u_l2.timing(100, 8, 8, 1'b0);
+    u_mmu.timing(full_notice_delay, full_notice_delay);
+
+    // start the traffic
+    full_words.delete();
+    full_live.delete();
+    full_bank_words = '{default: 0};
+    full_page_words = '{default: 0};
+    full_word_count = 0;
+    full_page = page_t'(36'h50000);
+    full_page_start = cycle;
+    full_birth_bank = 0;
+    full_step = '{default: 0};
+    full_measuring = 1'b0;
+    full_on = 1'b1;
+    fork
+      full_traffic_loop();
+    join_none
+
+    // warm up, clear PARK_MAX, then measure
+    wait_cycles(warm_cycles);
+    write_register(PARK_MAX, 32'h0);
+    @(posedge clk);
+    window_start = cycle;
+    takes_start = u_req0.transfers + u_req1.transfers;
+    returns_start = u_ret0.transfers + u_ret1.transfers;
+    operations_start = board.l2_op_count;
+    bank_taken_start = board.bank_taken;
+    bank_returned_start = board.bank_returned;
+    full_gaps = 0;
+    full_births = 0;
+    full_stalls = 0;
+    full_words_max = '{default: 0};
+    board.measuring = 1'b1;
+    full_measuring = 1'b1;
+    $display("workload_full: window opens at cycle %0d", cycle);
+    wait_cycles(window_cycles);
+    window_end = cycle;
+    full_measuring = 1'b0;
+    board.measuring = 1'b0;
+    takes = u_req0.transfers + u_req1.transfers - takes_start;
+    returns = u_ret0.transfers + u_ret1.transfers - returns_start;
+    operations = board.l2_op_count - operations_start;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_taken[bank] = board.bank_taken[bank] - bank_taken_start[bank];
+      bank_returned[bank] = board.bank_returned[bank] - bank_returned_start[bank];
+    end
+    read_register(PARK_MAX, park_max);
+    full_on = 1'b0;
+
+    // throughput and what stalled
+    take_rate = real'(takes) / real'(window_end - window_start);
+    return_rate = real'(returns) / real'(window_end - window_start);
+    $display("workload_full: window of %0d cycles, %0d taken, %0d returned", window_end - window_start, takes,
+             returns);
+    $display("workload_full: %0d new words and %0d L2 operations in the window, %0.2f atomics a word, mean park time %0.1f cycles",
+             full_births, operations, real'(takes) / real'(full_births > 0 ? full_births : 1),
+             real'(board.park_time_sum) / real'(board.park_time_count > 0 ? board.park_time_count : 1));
+    $display("workload_full: a request port offered and not ready in %0d cycles, no atomic to offer in %0d port slots",
+             full_stalls, full_gaps);
+    report_bank_shares("workload_full", bank_taken, bank_returned, takes, returns);
+
+    // The table is rebuilt once every word of the window has returned.
+    wait_idle(8000, "workload_full");
+    full_table_from_ports(window_start, window_end);
+    full_share_min = 1.0;
+    words_max = 0;
+    table_max = 0;
+    $display("workload_full: bank  words at most  entries in use mean  at most  window at %0d", ORDER_ENTRIES);
+    for (int bank = 0; bank < 8; bank++) begin
+      full_share = real'(full_table_full[bank]) / real'(window_end - window_start);
+      $display("workload_full: %4d %14d %20.2f %8d %9.1f%%", bank, full_words_max[bank],
+               real'(full_table_sum[bank]) / real'(window_end - window_start), full_table_max[bank],
+               100.0 * full_share);
+      if (full_share < full_share_min)
+        full_share_min = full_share;
+      if (full_words_max[bank] > words_max)
+        words_max = full_words_max[bank];
+      if (full_table_max[bank] > table_max)
+        table_max = full_table_max[bank];
+    end
+
+    // Hold the table full for most of the window, to the words it has, and to the stimulus. The share
+    // was seen to fail with +live_words=4 and +notice_delay=48 at both sizes, the word count with
+    // +live_words=9 at 8 entries, the rebuilt table with +returns_left=8 at both sizes, and the offer
+    // count with +notice_delay=12, which left no open word to join.
+    if (full_share_min < FULL_SHARE_MIN)
+      board.error($sformatf("workload_full: a bank had all %0d entries in use in only %0.1f%% of the window, under %0.0f%%",
+                            ORDER_ENTRIES, 100.0 * full_share_min, 100.0 * FULL_SHARE_MIN));
+    if (words_max > ORDER_ENTRIES)
+      board.error($sformatf("workload_full: a bank held %0d words, more than its %0d entries", words_max,
+                            ORDER_ENTRIES));
+    if (table_max > ORDER_ENTRIES)
+      board.error($sformatf("workload_full: a new word reached stage L with all %0d entries of its bank in use",
+                            ORDER_ENTRIES));
+    if (full_gaps > 0)
+      board.error($sformatf("workload_full: no atomic to offer in %0d port slots of the window", full_gaps));
+
+    $display("FIGURE take_per_cycle %0.3f", take_rate);
+    $display("FIGURE return_per_cycle %0.3f", return_rate);
+    $display("FIGURE park_cycles_max %0d", park_max[4:0]);
+    for (int bank = 0; bank < 8; bank++)
+      $display("FIGURE bank%0d_take_share %0.3f", bank, real'(bank_taken[bank]) / real'(takes > 0 ? takes : 1));
+    $display("FIGURE live_words_max %0d", table_max);
+    $display("FIGURE full_window_share_min %0.3f", full_share_min);
+
+    // A word with a second L2 operation took a second entry, which the count of words missed. With
+    // +live_words=9 at 8 entries, 564 words failed, their joins held in the intake behind a new word
+    // that had no entry until the word had closed.
+    split_words = 0;
+    foreach (full_words[word])
+      if (board.operations_on(full_words[word].address) != 1) begin
+        if (split_words == 0)
+          full_describe(word);
+        split_words++;
+      end
+    $display("workload_full: %0d words, %0d of them with other than one L2 operation", full_word_count,
+             split_words);
+    if (split_words > 0)
+      board.error($sformatf("workload_full: %0d words took more than one entry", split_words));
+    board.close_words();
+    check_idle_registers("workload_full");
   endtask
 
   // register map, one atomic, FP32 pairs and chains from the reference model
@@ -2571,6 +3031,7 @@ module salinas_amo_tb;
 
     case (test_name)
       "workload": test_workload();
+      "workload_full": test_workload_full();
       "directed": test_directed();
       "pipeline": test_pipeline();
       "order": test_order();
