@@ -60,9 +60,28 @@ reset-four-state:
 #   make workload-routed WORKLOAD_TAKE_MIN=2.5
 #   sed s/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/g build/amo_bank/results/asap7/amo_bank/base/6_final.v > build/bad_bank.v
 #   make workload-routed ROUTED_BANK_NETLIST=build/bad_bank.v ROUTED_TESTS=workload
+#
+# The second run, workload_full, keeps every ordering-table entry of every bank in use. A new word
+# starts in a bank when one of its words has six returns left at the ports, which brings its first
+# atomic to stage L just after the bank frees that word's entry, and every other atomic joins a word
+# whose page has not had its notice yet. Its figures are held to the same bounds. The testbench also
+# rebuilds each bank's table from the returns at the ports and fails the run itself when a bank had a
+# free entry in more than 15% of the window, or a new word reached stage L with no entry free.
+# WORKLOAD_FULL_ARGS adds plusargs to it. It was seen to fail with a park bound under its figure of 7,
+# with 4 words a bank, with notices 48 cycles after a page's first atomic, which turned the words over
+# too fast to keep the table full, with new words started at 8 returns left, which reached stage L
+# before their entries were free and took 1.956 a cycle with parks of 31 cycles at 8 entries, on the
+# bad bank netlist above, and with a take bound of 2.5 on the routed netlists:
+#   make workload-entries WORKLOAD_PARK_MAX=6
+#   make workload-entries ENTRIES_TESTS=workload_full WORKLOAD_FULL_ARGS=+live_words=4
+#   make workload-entries ENTRIES_TESTS=workload_full WORKLOAD_FULL_ARGS=+notice_delay=48
+#   make workload-entries ENTRIES_TESTS=workload_full WORKLOAD_FULL_ARGS=+returns_left=8
+#   make workload-routed ROUTED_BANK_NETLIST=build/bad_bank.v ROUTED_TESTS=workload_full
+#   make workload-routed ROUTED_TESTS=workload_full WORKLOAD_TAKE_MIN=2.5
 WORKLOAD_TAKE_MIN ?= 2.0
 WORKLOAD_RETURN_MIN ?= 2.0
 WORKLOAD_PARK_MAX ?= 9
+WORKLOAD_FULL_ARGS ?=
 WORKLOAD_WALL_S ?= 600
 WORKLOAD_PERIOD_NS ?= 1.25
 WORKLOAD_KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
@@ -71,22 +90,27 @@ WORKLOAD_SIM = timeout $(WORKLOAD_WALL_S) poppy sim --timescale 1ns/1ps --top sa
 	--build-threads $(TOOL_THREADS) -nospecify -Itb $(addprefix -v ,$(WORKLOAD_KIT_MODELS))
 
 # Judge one run's log with the run's exit code in status: $(call bench_verdict,LOG,LABEL)
-bench_verdict = grep -E "^(workload:|FIGURE )" $(1); grep -iE "error|fatal" $(1) | head -6; \
+bench_verdict = grep -E "^(workload(_full)?:|FIGURE )" $(1); grep -iE "error|fatal" $(1) | head -6; \
 	if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(1) && ! grep -q "BENCH FAIL" $(1); then \
 		echo "$(2): bench pass"; \
 	else \
 		echo "$(2): FAIL, exit $$status without a clean BENCH PASS, log in $(1)"; failed=1; \
 	fi
 
-# Hold the workload's figures and window counts in LOG to the bounds: $(call workload_figures,LOG,LABEL)
-workload_figures = awk -v label="$(2)" -v take_min=$(WORKLOAD_TAKE_MIN) -v return_min=$(WORKLOAD_RETURN_MIN) \
+# Hold the figures and window counts of workload run TEST in LOG to the bounds:
+# $(call workload_figures,LOG,LABEL,TEST)
+workload_figures = awk -v label="$(2)" -v test="$(3)" -v take_min=$(WORKLOAD_TAKE_MIN) -v return_min=$(WORKLOAD_RETURN_MIN) \
 	-v park_max=$(WORKLOAD_PARK_MAX) ' \
-	BEGIN { split("take_per_cycle return_per_cycle park_cycles_max", names, " "); take_min += 0; return_min += 0; park_max += 0 } \
+	BEGIN { \
+		count = split("take_per_cycle return_per_cycle park_cycles_max" \
+			(test == "workload_full" ? " live_words_max full_window_share_min" : ""), names, " "); \
+		take_min += 0; return_min += 0; park_max += 0; \
+	} \
 	$$1 == "FIGURE" { seen[$$2]++; value[$$2] = $$3 } \
-	/^workload: window of [0-9]+ cycles, [0-9]+ taken, [0-9]+ returned$$/ { window = $$4; taken = $$6; returned = $$8 } \
+	$$1 == test ":" && /: window of [0-9]+ cycles, [0-9]+ taken, [0-9]+ returned$$/ { window = $$4; taken = $$6; returned = $$8 } \
 	END { \
 		bad = 0; \
-		for (i = 1; i <= 3; i++) \
+		for (i = 1; i <= count; i++) \
 			if (seen[names[i]] != 1 || value[names[i]] !~ /^[0-9]+(\.[0-9]+)?$$/) { \
 				printf "%s: FAIL, FIGURE %s printed %d times, last value \"%s\"\n", label, names[i], seen[names[i]], value[names[i]]; \
 				bad = 1; \
@@ -102,12 +126,13 @@ workload_figures = awk -v label="$(2)" -v take_min=$(WORKLOAD_TAKE_MIN) -v retur
 		exit bad; \
 	}' $(1) || failed=1
 
-# Workload at each end of the accepted ORDER_ENTRIES range, on copies of the RTL in ENTRIES_DIR.
-# The sed rewrites the package that sets the parameter, and the run stops if the copy does not say
-# the new value, so a missed substitution can never run the unchanged size twice.
+# Both workload runs at each end of the accepted ORDER_ENTRIES range, on copies of the RTL in
+# ENTRIES_DIR. The sed rewrites the package that sets the parameter, and the runs stop if the copy
+# does not say the new value, so a missed substitution can never run the unchanged size twice.
 ENTRIES_RTL ?= rtl
 ENTRIES_DIR ?= $(BUILD_DIR)/workload_entries
 ENTRIES_SIZES ?= 8 14
+ENTRIES_TESTS ?= workload workload_full
 ENTRIES_FILES = macros/fakeregfile_128x64.sv \
 	$(patsubst rtl/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/salinas_amo.json"))["files"]))'))
 
@@ -125,7 +150,6 @@ workload-entries:
 	failed=0; \
 	for entries in $(ENTRIES_SIZES); do \
 		copy=$(ENTRIES_DIR)/entries_$$entries; \
-		log=$$copy/workload.log; \
 		mkdir -p $$copy; \
 		cp -r $(ENTRIES_RTL) $$copy/rtl; \
 		sed -i -E "s/^( *localparam int ORDER_ENTRIES = )[0-9]+;/\1$$entries;/" $$copy/rtl/$$package; \
@@ -133,26 +157,31 @@ workload-entries:
 			echo "workload-entries: FAIL, $$copy/rtl/$$package does not set ORDER_ENTRIES to $$entries"; failed=1; continue; \
 		fi; \
 		echo "workload-entries: ORDER_ENTRIES $$entries in $$copy/rtl/$$package"; \
-		start=$$(date +%s); \
-		$(WORKLOAD_SIM) $(addprefix $$copy/rtl/,$(ENTRIES_FILES)) $(WORKLOAD_BENCH_FILES) \
-			+test=workload +period_ns=$(WORKLOAD_PERIOD_NS) > $$log 2>&1; \
-		status=$$?; \
-		echo "workload-entries: ORDER_ENTRIES $$entries ran in $$(( $$(date +%s) - start )) s"; \
-		$(call bench_verdict,$$log,workload-entries: ORDER_ENTRIES $$entries); \
-		$(call workload_figures,$$log,workload-entries: ORDER_ENTRIES $$entries); \
+		for test in $(ENTRIES_TESTS); do \
+			log=$$copy/$$test.log; \
+			start=$$(date +%s); \
+			$(WORKLOAD_SIM) $(addprefix $$copy/rtl/,$(ENTRIES_FILES)) $(WORKLOAD_BENCH_FILES) \
+				+test=$$test +period_ns=$(WORKLOAD_PERIOD_NS) $$(test $$test = workload_full && echo $(WORKLOAD_FULL_ARGS)) \
+				> $$log 2>&1; \
+			status=$$?; \
+			echo "workload-entries: ORDER_ENTRIES $$entries $$test ran in $$(( $$(date +%s) - start )) s"; \
+			$(call bench_verdict,$$log,workload-entries: ORDER_ENTRIES $$entries $$test); \
+			$(call workload_figures,$$log,workload-entries: ORDER_ENTRIES $$entries $$test,$$test); \
+		done; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "workload-entries: PASS"; else echo "workload-entries: FAIL"; exit 1; fi
 
-# Workload and reset tests on the routed top with the routed bank in place of each bank macro, with
-# the kit's zero-delay cell models and the park store's model. The kit models RVT cells only, so
-# renamed copies stand in for LVT and SLVT. The testbench holds scan_en, test_mode and scan_in at 0.
+# Both workload runs and the reset tests on the routed top with the routed bank in place of each bank
+# macro, with the kit's zero-delay cell models and the park store's model. The kit models RVT cells
+# only, so renamed copies stand in for LVT and SLVT. The testbench holds scan_en, test_mode and
+# scan_in at 0.
 # A broken netlist spins to the testbench's watchdog, which ROUTED_MAX_CYCLES brings down to about
 # three times the longest passing run.
 ROUTED_TOP_NETLIST ?= $(BUILD_DIR)/salinas_amo/results/asap7/salinas_amo/base/6_final.v
 ROUTED_BANK_NETLIST ?= $(BUILD_DIR)/amo_bank/results/asap7/amo_bank/base/6_final.v
 ROUTED_MACRO_MODELS ?= rtl/macros/fakeregfile_128x64.sv
 ROUTED_DIR ?= $(BUILD_DIR)/workload_routed
-ROUTED_TESTS ?= workload reset_clk reset_reg reset_both
+ROUTED_TESTS ?= workload workload_full reset_clk reset_reg reset_both
 ROUTED_MAX_CYCLES ?= 100000
 
 .PHONY: workload-routed
@@ -176,10 +205,11 @@ workload-routed:
 		start=$$(date +%s); \
 		$(WORKLOAD_SIM) $$(for model in $(ROUTED_DIR)/models/*.v; do echo -v $$model; done) $(ROUTED_MACRO_MODELS) \
 			$(ROUTED_BANK_NETLIST) $(ROUTED_TOP_NETLIST) rtl/amo_pkg.sv $(WORKLOAD_BENCH_FILES) \
-			+test=$$test +period_ns=$(WORKLOAD_PERIOD_NS) +max_cycles=$(ROUTED_MAX_CYCLES) > $$log 2>&1; \
+			+test=$$test +period_ns=$(WORKLOAD_PERIOD_NS) +max_cycles=$(ROUTED_MAX_CYCLES) \
+			$$(test $$test = workload_full && echo $(WORKLOAD_FULL_ARGS)) > $$log 2>&1; \
 		status=$$?; \
 		echo "workload-routed: $$test ran in $$(( $$(date +%s) - start )) s"; \
 		$(call bench_verdict,$$log,workload-routed: $$test); \
-		if [ $$test = workload ]; then $(call workload_figures,$$log,workload-routed: workload); fi; \
+		case $$test in workload*) $(call workload_figures,$$log,workload-routed: $$test,$$test);; esac; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "workload-routed: PASS"; else echo "workload-routed: FAIL"; exit 1; fi
