@@ -95,6 +95,24 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 route_inputs = flow/$(1)/route.mk flow/$(1)/cts.tcl $(route_inputs_$(1)) flow/common/cts_repair.tcl flow/common/gated_trees.tcl tools/hooks/clock_layers.tcl tools/hooks/clock_first.tcl
 route_inputs_salinas_amo := flow/salinas_amo/bank_clocks.tcl
 final_inputs = flow/common/gds_without_dates.py
+
+# Routed timing in one OpenROAD session a corner and mode, from a stage's DEF, into
+# build/LEVEL/timing: $(call routed_timing,LEVEL,STAGE,CORNERS)
+eco_inputs = tools/hooks/eco.tcl flow/common/routed_timing.tcl flow/common/eco_timing.tcl
+timing_dir = $(BUILD_DIR)/$(1)/timing
+routed_timing = @mkdir -p $(call timing_dir,$(1)) && for corner in $(3); do for mode in func shift; do \
+	  $(call open_script,$(1),flow/common/routed_timing.tcl,CORNERS=$$corner SIGNOFF_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=routed_timing_$(2)_$${mode}_$$corner TIMING_DEF=$(call results,$(1))/$(2).def \
+	    TIMING_SPEF=$(call timing_dir,$(1))/$(2).spef TIMING_ENDPOINTS=$(call timing_dir,$(1))/$(2)_$${mode}_$$corner.tsv) \
+	    > $(call timing_dir,$(1))/$(2)_$${mode}_$$corner.log 2>&1 || { tail -20 $(call timing_dir,$(1))/$(2)_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^routed timing:" $(call timing_dir,$(1))/$(2)_$${mode}_$$corner.log | sed "s/^/$(1) $(2): /"; \
+	done; done
+
+# Setup or hold repair of a routed stage in one corner, from its routed timing:
+# $(call eco_timing,LEVEL,CHECK,CORNER,FROM,TO)
+eco_timing = $(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=$(5) \
+  CORNERS=$(3) ECO_CHECK=$(2) ECO_FROM=$(4) ECO_TO=$(5) ECO_SPEF=$(call timing_dir,$(1))/$(4).spef \
+  ECO_ENDPOINTS="$(call timing_dir,$(1))/$(4)_func_$(3).tsv $(call timing_dir,$(1))/$(4)_shift_$(3).tsv")
 final_inputs_salinas_amo := $(call results,amo_bank)/6_final.gds
 
 define route_rules
@@ -119,12 +137,18 @@ $(call results,$(1))/5_3_fillcell.odb: $(call stamps,$(1))/route.sha
 	@echo "detailed route: $(1)"
 	$$(call layout_flow,$(1),do-5_2_route do-5_3_fillcell)
 
-$(call stamps,$(1))/eco.sha: $(call results,$(1))/5_3_fillcell.odb tools/hooks/eco.tcl FORCE
+$(call stamps,$(1))/eco.sha: $(call results,$(1))/5_3_fillcell.odb $(eco_inputs) FORCE
 	$$(update_stamp)
 
 $(call results,$(1))/5_route.odb: $(call stamps,$(1))/eco.sha
 	@echo "eco: $(1)"
-	$$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/tools/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc)
+	$$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/tools/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$$(call routed_timing,$(1),5_4_eco,slow)
+	$$(call eco_timing,$(1),setup,slow,5_4_eco,5_5_eco_setup)
+	$$(call routed_timing,$(1),5_5_eco_setup,fast)
+	$$(call eco_timing,$(1),hold,fast,5_5_eco_setup,5_route)
+	$$(call routed_timing,$(1),5_route,slow fast)
+	$$(call layout_flow,$(1),do-5_route.sdc)
 
 $(call stamps,$(1))/final.sha: $(call results,$(1))/5_route.odb $(call route_inputs,$(1)) $(final_inputs) $(final_inputs_$(1)) FORCE
 	$$(update_stamp)

@@ -1,10 +1,13 @@
 # Long-life grade
 
 # Pick the corners of this session
-# Sign-off times one corner a session and names its role. The flow times the slow and fast
-# corners together, so it takes the worse derate of both on each side.
+# Sign-off times one corner a session and names its role, and so do the flow's sessions that load a
+# single corner. Sessions with the slow and fast corners together take the worse derate of both on
+# each side.
 if {[info exists ::env(SIGNOFF_ROLE)]} {
     set grade_roles [list $::env(SIGNOFF_ROLE)]
+} elseif {[info exists ::env(CORNERS)] && $::env(CORNERS) in {slow fast}} {
+    set grade_roles [list $::env(CORNERS)]
 } else {
     set grade_roles {slow fast}
 }
@@ -47,8 +50,10 @@ if {[llength $memory_cells]} {
     set_timing_derate -cell_delay -early $memory_worst_early $memory_cells
 }
 
-# Limit transitions
+# Limit transitions and fanout
+# At 32 loads the strongest buffer in use reaches the 70 ps at SS.
 set_max_transition 70 [current_design]
+set_max_fanout 32 [current_design]
 if {[llength [all_clocks]]} {
     set_max_transition -clock_path 40 [all_clocks]
 }

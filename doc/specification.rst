@@ -1034,13 +1034,23 @@ The 1.09 is 5% OCV and 4% aging, the 0.93 is 5% and 2%. Sign-off asks for
 10% in place of 5% on an instance that has only a typical view, as the SRAM
 has, so its derates are 10% with the same aging terms. ``clk`` closes setup
 at SS (0.63 V, 100 C), and hold is checked at FF (0.77 V, 0 C) as well. The
-flow times both corners in one session and applies both derates everywhere,
-which is pessimistic. Sign-off times one corner a session with its own.
+flow's placement, clock tree and global routing steps time both corners in one
+session and apply the worse derate of both everywhere, which is pessimistic.
+Sign-off times one corner a session with its own, and so does the flow on the
+routed layout, where its repair stage judges setup at SS and hold at FF.
 
 The grade also sets a maximum transition of 70 ps on data nets and 40 ps on
 clock nets, and limits non-leaf clock routing to M5 and M6 in a bank and M6
 and M7 at the top. Setup uncertainty is 30 ps and hold 8 ps. SLVT is at most
 32% of cells.
+
+The maximum fanout is 32 at both levels, and it follows from the transition
+limit. The strongest buffer in the flow's use, BUFx24 in RVT, reaches 70 ps at
+SS with about 80 fF of load (from a 20 ps input transition). A load costs at
+most about 2.5 fF: the input of a repeater (2.2 fF for BUFx12f to BUFx24) and
+the wire that nine in ten loads of the routed levels take (0.4 fF). A net of
+more than 32 loads would therefore need a stronger driver than the kit has, so
+the constraints set the limit and the flow buffers any net above it.
 
 Top ports
 ~~~~~~~~~

@@ -55,3 +55,31 @@ $(foreach level,$(LEVELS),$(eval $(call grade_bad_rules,$(level))))
 
 .PHONY: grade-layers-bad
 grade-layers-bad: $(addprefix grade-layers-bad-,$(LEVELS))
+
+# The flow's timing beside the last whole sign-off run of each level (SIGNOFF_DIR/LEVEL): the flow's
+# own session after the clock tree, with both corners and estimated wires, and the routed timing of
+# the repair stage, setup at SS and hold at FF in each mode. It prints the 20 worst endpoints of
+# either side and judges nothing.
+TIMING_BESIDE_DIR ?= $(BUILD_DIR)/timing_beside
+
+define beside_rules
+.PHONY: timing-beside-$(1)
+timing-beside-$(1):
+	@mkdir -p $(TIMING_BESIDE_DIR)
+	@for mode in func shift; do \
+	  $$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/endpoints.tcl RUN_LOG_NAME_STEM=endpoints_4_cts_$$$$mode \
+	    SIGNOFF_MODE=$$$$mode ENDPOINTS_STAGE=4_cts ENDPOINTS_FILE=$(TIMING_BESIDE_DIR)/$(1)_4_cts_$$$$mode.tsv) \
+	    > $(TIMING_BESIDE_DIR)/$(1)_4_cts_$$$$mode.log 2>&1 || { tail -20 $(TIMING_BESIDE_DIR)/$(1)_4_cts_$$$$mode.log; exit 1; }; \
+	  for pair in "setup SS slow" "hold FF fast"; do \
+	    set -- $$$$pair; \
+	    python3 scripts/timing_beside.py $$$$1 $(TIMING_BESIDE_DIR)/$(1)_4_cts_$$$$mode.tsv \
+	      $(SIGNOFF_DIR)/$(1)/timing/$$$$mode/$$$$2/sta.tsv --label "$(1) $$$$mode, clock tree against sign-off:" || exit 1; \
+	    python3 scripts/timing_beside.py $$$$1 $(call timing_dir,$(1))/5_route_$$$${mode}_$$$$3.tsv \
+	      $(SIGNOFF_DIR)/$(1)/timing/$$$$mode/$$$$2/sta.tsv --label "$(1) $$$$mode, routed against sign-off:" || exit 1; \
+	  done; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call beside_rules,$(level))))
+
+.PHONY: timing-beside
+timing-beside: $(addprefix timing-beside-,$(LEVELS))

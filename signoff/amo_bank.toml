@@ -62,3 +62,7 @@ max = 136.513
 figure = "die_height_um"
 min = 85.319
 max = 85.321
+
+# Fanout limit of the constraints, from the grade's 70 ps transition
+[timing]
+max_fanout = 32

@@ -11,6 +11,10 @@ lef = "build/amo_bank/results/asap7/amo_bank/base/amo_bank.lef"
 gds = "build/amo_bank/results/asap7/amo_bank/base/6_final.gds"
 lib = { slow = "build/amo_bank/results/asap7/amo_bank/base/amo_bank_slow.lib", typical = "build/amo_bank/results/asap7/amo_bank/base/amo_bank_typ.lib", fast = "build/amo_bank/results/asap7/amo_bank/base/amo_bank_fast.lib" }
 
+# Fanout limit of the constraints, from the grade's 70 ps transition
+[timing]
+max_fanout = 32
+
 [files]
 synth = "build/salinas_amo/synth/salinas_amo.v"
 def = "build/salinas_amo/results/asap7/salinas_amo/base/6_final.def"

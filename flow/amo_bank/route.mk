@@ -12,6 +12,9 @@ export CTS_ARGS = -max_slew 30 -max_skew 30 -clk_nets clk
 # Hold margin for the flat timing of the top, which reads hold inside a block a few ps worse
 export HOLD_SLACK_MARGIN = 10
 
+# Routed repair: setup at SS to this slack, and hold at FF to the hold margin
+export ECO_SETUP_MARGIN = 0
+
 # The stock report stage is long and reports nothing that sign-off does not
 export SKIP_REPORT_METRICS = 1
 

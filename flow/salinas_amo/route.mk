@@ -11,6 +11,9 @@ export CTS_ARGS = -max_slew 30 -max_skew 30 -clk_nets {clk reg_clk}
 
 export HOLD_SLACK_MARGIN = 10
 
+# Routed repair: setup at SS to this slack, and hold at FF to the hold margin
+export ECO_SETUP_MARGIN = 0
+
 # The banks' layouts go into the GDS
 export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds
 
