@@ -186,8 +186,9 @@ proc eco_report {when} {
     hold [format %.1f [worst_slack -min]] ps, $slews slew and $caps capacitance violations"
   return [expr {$slews + $caps}]
 }
-# Repair only slew and capacitance here. Setup and hold are read from sign-off's one-corner sessions,
-# while this session holds both corners and reads hold up to 22 ps worse than sign-off did.
+# Repair only slew and capacitance here. Setup and hold are repaired after this session, in one
+# session a corner on the routed timing's parasitics, because this session holds both corners and its
+# extraction reads about 13% more wire capacitance than the routed timing's.
 set limits [eco_report "routed"]
 
 # Give the driver of a held net that misses its slew limit the next faster flavour of the same cell.
@@ -246,15 +247,20 @@ for {set round 1} {$round <= 2} {incr round} {
   set limits [eco_report "round $round of faster held drivers, [llength $swapped] swapped"]
 }
 
+# Write the layout for the routed timing, which reads it as DEF
+proc eco_write {} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  write_def $::env(RESULTS_DIR)/5_4_eco.def
+}
 if {$limits == 0} {
   puts "eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  eco_write
   exit
 }
 
 # Repair the limits on extracted wires with the layout tool's own routed repair, which routes and
-# extracts again after each round and takes back a round that makes things worse. Hold is left out,
-# as above.
+# extracts again after each round and takes back a round that makes things worse. Hold is left to
+# the sessions after this one, as above.
 remove_fillers
 repair_routed_timing -rounds 3 -skip_hold -extract_args [list -ext_model_file $::env(RCX_RULES)]
 filler_placement $::env(FILL_CELLS)
@@ -264,4 +270,4 @@ check_placement
 # Report the repaired layout
 eco_extract
 eco_report "repaired"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+eco_write
