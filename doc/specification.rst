@@ -324,6 +324,9 @@ intake stalls and its credits stop. That is a limit of capacity, not of
 rate. The sustained workload keeps at most eight live words in each bank and
 a mean park time within what 128 slots allow at a quarter of an atomic a
 cycle (512 cycles), so its figures hold at any ``ORDER_ENTRIES`` from 8 to 14.
+A full table costs no rate either, as long as a new word reaches the lookup
+no earlier than the entry that it takes is freed. ``+test=workload_full``
+keeps every entry of every bank in use in this way.
 
 Top
 ---
@@ -1255,6 +1258,9 @@ these tests.
      - the sustained workload spread over the banks, its throughput and the
        parking bound, its envelope (live words per bank, mean park time),
        and the activity for power
+   * - ``+test=workload_full``
+     - the sustained workload with every ordering-table entry of every bank
+       in use, at the same goals
    * - ``+test=directed``
      - the register map, one atomic and a reject, FP32 pairs and mixed
        chains checked bit for bit against the reference model, ``STATUS``
@@ -1343,11 +1349,23 @@ project scripts run on the routed levels, outside sign-off:
        SLVT share, the IR drops of both levels together, and the flat clock
        figures
 
-``workload-entries``, in CI, runs the workload on copies of the RTL with
-``ORDER_ENTRIES`` at 8 and at 14 and holds both to the same goals. Both give
-2.0, 2.0 and 6. The workload keeps at most 5 live words in a bank, so it does
-not fill the table at 8 entries, and the run shows that the goals hold at
-both sizes rather than that a full table costs nothing.
+``workload-entries``, in CI, runs both workload runs on copies of the RTL
+with ``ORDER_ENTRIES`` at 8 and at 14 and holds them to the same goals, and
+``workload-routed`` runs both on the routed netlists. The first keeps at most
+5 live words in a bank and gives 2.0, 2.0 and 6 at both sizes.
+
+``+test=workload_full`` keeps ``ORDER_ENTRIES`` words live in each bank. A
+bank frees a word's entry as the word's last atomic enters its return path,
+about when six of the word's returns are still on their way to the ports. A
+new word therefore starts in a bank when one of its words has six returns
+left, and its first atomic reaches the lookup 3 to 5 cycles after that entry
+is freed. Every other atomic joins a word whose page still waits for its
+notice, which comes 28 cycles times ``ORDER_ENTRIES`` after the page's first
+atomic, so a word gathers 8 to 9 atomics. The bench rebuilds each bank's
+table from the returns at the ports and fails the run when a bank had a free
+entry for more than 15% of the window, or when a new word reached the lookup
+with no entry free. It gives 2.0, 2.0 and 7 at both sizes, with every table
+full for at least 86.7% of the window.
 
 The page and notice protocol and the park pipeline are model-checked, as the
 Salinas-AMO protocol models describe. Each counterexample is also a
@@ -1356,10 +1374,12 @@ testbench test, in the run that the Salinas-AMO design review names for it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``768d000``: the files under ``rtl/`` and the
-design files under ``designs/`` are those of that commit. The first full
-pass through routing and sign-off called for no RTL change. Every RTL change
-from now on needs a reason from a report, a review or a failing test, and
-names it in its commit. Coverage is judged in CI at both levels, and the
+The RTL was frozen at commit ``768d000``. The first full pass through routing
+and sign-off called for no RTL change. Every RTL change since needs a reason
+from a report, a review or a failing test, and names it in its commit. One
+has been made: the page table's free count is written as a tree of one-bit
+adders (commit ``ebc6791``), because sign-off's comparison with the RTL could
+not prove the seven points that read the count as written before. The
+function is unchanged. Coverage is judged in CI at both levels, and the
 outlines of both levels (136.512 by 85.32 um and 577.152 by 246.78 um) are
 held as goals of the sign-off configurations, beside the locked limits.
