@@ -50,7 +50,7 @@ global_route -start_incremental
 if {$check eq "setup"} {
   repair_timing -setup -setup_margin $margin -verbose
 } else {
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
 }
 detailed_placement
 global_route -end_incremental

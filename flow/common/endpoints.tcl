@@ -11,10 +11,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Give the wires their parasitics ahead of the constraints, whose port budgets count from the mean
 # clock arrival at the registers
 set ::clock_tree_built 1
-if {$stage eq "4_cts"} {
+if {$stage in {4_cts 5_1_grt}} {
   read_sdc $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics [dict get {4_cts -placement 5_1_grt -global_routing} $stage]
 } elseif {[info exists ::env(ENDPOINTS_SPEF)]} {
   read_spef $::env(ENDPOINTS_SPEF)
 } else {
