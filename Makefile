@@ -98,11 +98,18 @@ final_inputs = flow/common/gds_without_dates.py
 
 # Routed timing in one OpenROAD session a corner and mode, from a stage's DEF, into
 # build/LEVEL/timing: $(call routed_timing,LEVEL,STAGE,CORNERS)
-eco_inputs = tools/hooks/eco.tcl flow/common/routed_timing.tcl flow/common/eco_timing.tcl
+eco_inputs = tools/hooks/eco.tcl flow/common/routed_timing.tcl flow/common/eco_timing.tcl flow/common/icg_liberty.py
 timing_dir = $(BUILD_DIR)/$(1)/timing
+
+# Copies of the kit's sequential libraries whose clock gates pass the clock in every mode
+gate_libs_dir = $(BUILD_DIR)/liberty/gates
+gate_libs = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(gate_libs_dir)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(gate_libs_dir)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/common/icg_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/common/icg_liberty.py $< $@
 routed_timing = @mkdir -p $(call timing_dir,$(1)) && for corner in $(3); do for mode in func shift; do \
 	  $(call open_script,$(1),flow/common/routed_timing.tcl,CORNERS=$$corner SIGNOFF_MODE=$$mode \
-	    RUN_LOG_NAME_STEM=routed_timing_$(2)_$${mode}_$$corner TIMING_DEF=$(call results,$(1))/$(2).def \
+	    RUN_LOG_NAME_STEM=routed_timing_$(2)_$${mode}_$$corner TIMING_DEF=$(call results,$(1))/$(2).def TIMING_GATE_LIBS=$(gate_libs_dir) \
 	    TIMING_SPEF=$(call timing_dir,$(1))/$(2).spef TIMING_ENDPOINTS=$(call timing_dir,$(1))/$(2)_$${mode}_$$corner.tsv) \
 	    > $(call timing_dir,$(1))/$(2)_$${mode}_$$corner.log 2>&1 || { tail -20 $(call timing_dir,$(1))/$(2)_$${mode}_$$corner.log; exit 1; }; \
 	  grep "^routed timing:" $(call timing_dir,$(1))/$(2)_$${mode}_$$corner.log | sed "s/^/$(1) $(2): /"; \
@@ -140,7 +147,7 @@ $(call results,$(1))/5_3_fillcell.odb: $(call stamps,$(1))/route.sha
 $(call stamps,$(1))/eco.sha: $(call results,$(1))/5_3_fillcell.odb $(eco_inputs) FORCE
 	$$(update_stamp)
 
-$(call results,$(1))/5_route.odb: $(call stamps,$(1))/eco.sha
+$(call results,$(1))/5_route.odb: $(call stamps,$(1))/eco.sha | $(gate_libs)
 	@echo "eco: $(1)"
 	$$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/tools/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	$$(call routed_timing,$(1),5_4_eco,slow)

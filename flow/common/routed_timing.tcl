@@ -4,7 +4,17 @@
 set session_corner $::env(CORNERS)
 set mode $::env(SIGNOFF_MODE)
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Read the corner's libraries, the clock gates' from the copies whose arcs from CLK pass the clock
+# whatever holds ENA or SE
+define_corners $session_corner
+foreach library $::env([string toupper $session_corner]_LIB_FILES) {
+  set copy [file join $::env(TIMING_GATE_LIBS) [file tail $library]]
+  if {[file exists $copy]} {
+    set library $copy
+  }
+  read_liberty -corner $session_corner $library
+}
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef [env_var_or_empty ADDITIONAL_LEFS] {
