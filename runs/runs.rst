@@ -54,6 +54,10 @@ release-1   ``salinas_amo``       sign-off  +86.5     0          +7.2           
 release-2   ``amo_bank``          sign-off  +24.1     0          +10.1               0     5,849.3              release.rst
 release-2   ``salinas_amo``       sign-off  +29.0     0          +11.5               0     10,406               release.rst
 release-2   both, flat            flat      +24.1     0          +10.1                                          release.rst
+route-14    ``amo_bank``          routed    +25.7     0          +11.3               0                          flow_timing.rst
+route-14    ``salinas_amo``       routed    +11.0     0          +12.4               0                          flow_timing.rst
+signoff-7   ``amo_bank``          sign-off  +25.7     0          +11.3               0     5,854.9              flow_timing.rst
+signoff-7   ``salinas_amo``       sign-off  +11.0     0          +12.4               0     10,333               flow_timing.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
@@ -61,7 +65,8 @@ on, overflow is that of the flow's global route and DRC the detailed router's co
 give the flow's timing after the clock tree (route-1) or on the extracted route (route-3), with both
 corners in one session; sign-off rows give sign-off's worst setup at SS and hold at FF over both
 modes; route-5 to route-13 are sign-off's slack and electrical checks alone, at SS and FF over both
-modes, on each layout of the closure. flat-2, flat-4, flat-6 and flat-7 timed ``func`` alone. signoff-2 of the bank, on the layout of signoff-3 with a GDS that still carried dates, also
+modes, on each layout of the closure. flat-2, flat-4, flat-6 and flat-7 timed ``func`` alone. route-14 rows give the routed timing of the
+repair stage, which runs in OpenROAD one corner a session and equals sign-off's (``flow_timing.rst``). signoff-2 of the bank, on the layout of signoff-3 with a GDS that still carried dates, also
 passed. At the
 plan's 50.22 um the same check gave 74,271.
 
