@@ -72,8 +72,9 @@ and checks that cover each case, or says plainly what is not covered yet.
        mean park time within 512 cycles. A spill chain was not taken,
        because the requirements fix a table of faulting addresses and the
        stall limits capacity, not rate.
-     - ``+test=workload``. The workload at ``ORDER_ENTRIES`` 8 and 14 is not
-       covered yet.
+     - ``+test=workload`` and ``+test=workload_full``, both at
+       ``ORDER_ENTRIES`` 8 and 14 (``workload-entries``). The second keeps
+       every entry of every bank in use.
    * - R6
      - A request waits 20 cycles before parking and a four-bit stamp records
        4, so the measured park time passes a broken bound.

@@ -67,7 +67,8 @@ SPEF, extracted from the final DEF with those rules and with the via
 resistances of the platform's RC settings. Use it at all three corners.
 
 Each written SDC gives times in ps and loads in fF, the units of the kit's
-Liberty. It carries the grade's derates for its corner, and its port delays
+Liberty. It carries the grade's derates for its corner and its limits of 70 ps
+of transition and 32 loads a net, and its port delays
 name a register of the level (``-reference_pin``), so it times the level only
 with that level's netlist and SPEF. The constraints in ``constraints/`` select
 the mode and corner from ``SIGNOFF_MODE`` and ``SIGNOFF_ROLE`` and call

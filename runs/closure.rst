@@ -237,3 +237,22 @@ killed by a behaviour that a run of bench length reaches:
   the mutant applied passed all twelve runs of the main bench.
 
 Both stay surviving, with the argument in the design review as M1 and M2.
+
+Compare points on random cycles
+-------------------------------
+
+Sign-off's rtl check of the top compared 7 of its 24,480 points by 64 random runs of 20,000 cycles
+and not by proof: ``u_reg_block.read_data[4:0]`` and the ``ready_q`` register of each request port.
+Its log shows the per-register proof giving up on these seven after 3,000 conflicts each (no
+counterexample). Their cones share 32 inputs, the page table's ``entry_valid`` bits, and all read
+its free count, which the RTL wrote as a loop of additions. Synthesis rebuilt that count, with the
+comparison against the pages a request needs, as one adder tree of its own that shares no inner
+node with the RTL's sum. The synthesis setting for provable logic gave the same netlist byte for
+byte, so the cause was in how the RTL was written.
+
+The count is now written as a tree of one-bit adders, which synthesis keeps (commit ``ebc6791``).
+A miter of the old loop against the tree proved them equal, and a copy with a broken tree failed
+it. The top's synthesis went from 25,772 to 25,816 cells on the same netlist before placement. The
+rtl check then proved all 24,480 points, 6,499 of 6,499 register next states and 439 of 439
+outputs, with no random run, and the bench, coverage, mutants, design and equiv checks passed on
+the new RTL and its layout. signoff-7 repeated the proof on route-14.

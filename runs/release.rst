@@ -93,3 +93,43 @@ differed from the commit. That picture is the one now in ``runs/``.
 ``runs/signoff.csv`` still holds the figures of signoff-5 (bank) and signoff-6 (top), written with
 ``--record``. The ``record`` check of release-2 and of both release-bar runs found every figure of
 this build within its bounds of them, so the file was not written again.
+
+Release 1.1, first attempt
+--------------------------
+
+release-3 was ``make signoff`` from a clean clone of commit ``07ebaa1`` with an empty build folder,
+at 8 layout threads, with nothing else running. It rebuilt both levels in under 30 minutes, and
+its netlists, DEF files, GDS files and timing views of both levels are byte for byte those of
+route-14, on which signoff-7 ran. The run was stopped during the bank's sign-off, because both
+whole sign-offs, the project's checks and the release bars would not have finished in the time
+left. Its figures are not release figures. Flat timing and the targets check were then run on the
+working build of route-14 instead (flat-8), after the other project checks had run there:
+
+=============================== ======================================================================
+Step on route-14                Result
+=============================== ======================================================================
+``scan-shift`` (routed)         2 chains of the bank and 19 of the top shifted, 0 failed
+``reset-four-state``            both resets, ``rst_n`` alone and ``reg_rst_n`` alone pass
+``grade-layers``                PASS at both levels
+``grade-layers-bad``            the check failed on both bad copies and named every fault
+``workload-routed``             ``workload`` 2.000, 2.000 and 6, ``workload_full`` 2.000, 2.000 and
+                                7, and the three reset runs pass
+``flat-timing`` (flat-8)        setup +12.2 ps at SS (``scan_out[0]``), hold +11.3 ps at FF,
+                                insertion 473.2 ps at SS, skew 113.0 ps at SS and 76.7 ps at FF, the
+                                same in both modes
+``targets``                     PASS at both levels, SLVT 3.0% and 7.5% of placed cells, static drop
+                                0.390% and 0.521%
+=============================== ======================================================================
+
+Dry run
+-------
+
+In a clean clone of commit ``155bdec`` with an empty build folder, ``make -n`` of ``signoff``,
+``handoff``, ``all``, ``ci``, ``scan-shift``, ``reset-four-state``, ``grade-layers``,
+``grade-layers-bad``, ``workload-entries``, ``workload-routed``, ``flat-timing``, ``targets``,
+``timing-beside`` and ``model`` each exited 0 and only printed. Traced with ``strace -f -e
+trace=execve``, ``make -n signoff`` and ``make -n handoff`` started make once, sh five times, Python
+twelve times through the version manager's shims (reading the design files), and the version
+queries of the synthesis, layout and equivalence tools once each. No sign-off, simulator, flow or
+OpenROAD session started, and the build folder stayed empty. Before the change, ``make -n signoff``
+ran the whole sign-off, because its recipe named ``$(MAKE)``.
