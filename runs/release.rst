@@ -133,3 +133,10 @@ twelve times through the version manager's shims (reading the design files), and
 queries of the synthesis, layout and equivalence tools once each. No sign-off, simulator, flow or
 OpenROAD session started, and the build folder stayed empty. Before the change, ``make -n signoff``
 ran the whole sign-off, because its recipe named ``$(MAKE)``.
+
+The bank's whole sign-off of route-14 (signoff-7, with ``--record``) ended in ``SIGNOFF PASS`` with
+28 checks passed. The top's, run before it, failed ``levels`` alone, since the bank's previous run
+had failed ``record`` on the old figures. Run again on the same build (signoff-8)::
+
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
