@@ -121,6 +121,70 @@ Step on route-14                Result
                                 0.390% and 0.521%
 =============================== ======================================================================
 
+Release 1.1
+-----------
+
+release-4 was ``make signoff`` from a clean clone of commit ``acad5d1`` with an empty build folder,
+at 8 layout threads, with nothing else running on the machine. It rebuilt both levels in 26
+minutes, and its netlists, DEF files, GDS files and bank views are byte for byte those of route-14,
+on which signoff-7 and signoff-8 ran. The clone's tree stayed clean, pictures included. The whole
+run ended with ``signoff: every step passed`` after 110 minutes and 49 seconds (15 minutes for the
+bank's sign-off, 32 for the top's, 38 for the project's checks, of which flat timing took 30).
+
+=================================== ==================== ==================== =====================
+Figure                              ``amo_bank``         ``salinas_amo``      README before
+=================================== ==================== ==================== =====================
+verdict                             SIGNOFF PASS, 29     SIGNOFF PASS, 30
+setup at SS                         +25.7 ps             +11.0 ps             same
+hold at FF                          +11.3 ps             +12.4 ps             same
+worst data transition at SS         61.6 ps              69.2 ps              same
+clock transition at TT              20.5 ps              22.9 ps              same
+fanout                              31                   32                   same
+static IR drop, worse rail          0.390%               0.521%               same
+power                               28.2 mW              239.8 mW             same
+cells from synthesis                23,488               26,377               same
+die area                            11,647 um2           142,430 um2          same
+SLVT share of placed cells          3.0%                 7.5%                 same
+mutants caught, all and control     93.3% and 95.0%      93.3% and 100%       same
+lines and branches covered          100% and 100%        100% and 99.8%       same
+=================================== ==================== ==================== =====================
+
+Every figure matches signoff-7 and signoff-8. The bank counts 29 checks where signoff-7 counted
+28, because ``record`` does not judge a run that writes the record::
+
+    SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks then ran on the routed levels:
+
+=============================== ======================================================================
+Step                            Result
+=============================== ======================================================================
+``scan-shift`` (routed)         2 chains of the bank and 19 of the top shifted, 0 failed
+``reset-four-state``            both resets, ``rst_n`` alone and ``reg_rst_n`` alone pass
+``grade-layers``                PASS at both levels
+``grade-layers-bad``            the check failed on both bad copies and named every fault
+``flat-timing``                 setup +12.2 ps at SS (``scan_out[0]``), hold +11.3 ps at FF,
+                                insertion 473.2 ps at SS, skew 113.0 ps at SS and 76.7 ps at FF, the
+                                same in both modes
+``targets``                     PASS at both levels, SLVT 3.0% and 7.5% of placed cells, static drop
+                                of bank and top together 0.911%
+``workload-routed``             ``workload`` 2.000, 2.000 and 6, ``workload_full`` 2.000, 2.000 and
+                                7, and the three reset runs pass
+=============================== ======================================================================
+
+Each level was then run once more on the same build with ``signoff run --release``, each with an
+``--out`` of its own and one at a time. ``signoff/pending`` has no row. ``make handoff`` ran beside
+the top's run (31 files and ``MANIFEST.csv``, every row from commit ``acad5d1`` with a clean tree,
+exit 0)::
+
+    SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's run took 11 minutes and the top's 36. ``runs/signoff.csv`` holds the figures of
+signoff-7 of both levels, written with ``--record``, and the ``record`` check of every run of
+release-4 found this build within its bounds of them, so the file was not written again.
+
 Dry run
 -------
 

@@ -60,6 +60,9 @@ signoff-7   ``amo_bank``          sign-off  +25.7     0          +11.3          
 signoff-7   ``salinas_amo``       sign-off  +11.0     0          +12.4               0     10,333               flow_timing.rst
 flat-8      both, flat            flat      +12.2     0          +11.3                                          release.rst
 signoff-8   ``salinas_amo``       sign-off  +11.0     0          +12.4               0     10,333               release.rst
+release-4   ``amo_bank``          sign-off  +25.7     0          +11.3               0     5,854.9              release.rst
+release-4   ``salinas_amo``       sign-off  +11.0     0          +12.4               0     10,333               release.rst
+release-4   both, flat            flat      +12.2     0          +11.3                                          release.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
