@@ -1268,14 +1268,16 @@ these tests.
    * - ``+test=pipeline``
      - one park a cycle for each kind, combining, swaps and CAS, same-word
        FP32 adds, the lookup against atomics still in flight, park ages in
-       every bank, and alternating kinds that fill the park store
+       every bank and intake entry, and alternating kinds that fill the park
+       store
    * - ``+test=order``
      - random mixed traffic on few words, against port order and one serial
        order per word
    * - ``+test=capacity``
      - a full page table, notices racing transfers to a stalled bank, full
-       ordering table and park store, the saturating park age, and page
-       counts
+       ordering table and park store, joins to every table entry of every
+       bank from the upper half of the park store, the saturating park age,
+       and page counts
    * - ``+test=refault``
      - re-faults, late faults around a newer notice, a fault in every bank,
        notices while a faulting operation is out, a faulted entry ahead of

@@ -68,6 +68,19 @@ def fp32_vectors(rng):
     special.append((0x3F800000, 0xBF800000, 0x80000000))
     special.append((0x80000000, 0x80000000, 0x80000000))
 
+    # Cancel to every depth, in both adders. The operands share an exponent and their fractions
+    # differ by 2^depth, so the leading one of the difference falls on each bit from 3 to 25 of the
+    # adder's sum, and the last pair cancels across one step of exponent to 2^-24 of the larger.
+    # Seen to fail in +test=directed on copies of the RTL whose combine adder in bank 0 held bit 3 of
+    # the leading-zero count at 1 past bit 5, 8 or 11 of the sum: bank 0's L2 operands of these pairs
+    # came out 2^8 too small, where every earlier pair passed.
+    for depth in range(23):
+        exponent = 104 + depth
+        larger = (exponent << 23) | 0x7FFFFF
+        smaller = (1 << 31) | (exponent << 23) | (0x7FFFFF - (1 << depth))
+        special.append((smaller, larger, smaller))
+    special.append((0xBF7FFFFF, 0x3F800000, 0xBF7FFFFF))
+
     # put the lowest set bit of the smaller operand just below, at and above the rounding
     # point, with the guard bit set or clear, so that guard, round and sticky decide. The
     # pair is added both ways, and a subtraction from a power of two normalizes as well.

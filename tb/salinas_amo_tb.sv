@@ -1790,9 +1790,12 @@ module salinas_amo_tb;
       expect_register(PARK_MAX, 32'd31, $sformatf("PARK_MAX after an atomic of bank %0d waited at L", bank));
     end
 
-    // Four same-word FP32 adds a cycle apart park three cycles apart, so the last one ages in the
-    // intake behind the stalls. A filler ahead of each group moves that add on by one entry, and six
-    // groups of five writes reach all six entries of each bank.
+    // Five same-word FP32 adds a cycle apart park three cycles apart, so the last one waits seven
+    // cycles in the intake behind the stalls and reaches age 9 there. Six groups of five writes reach
+    // all six entries of each bank.
+    // Seen to fail on copies of the RTL with bit 3 of one intake entry's age held at 0 in bank 0, a
+    // copy for each entry: PARK_MAX read 12 against 14 in one group of bank 0. Four adds a group leave
+    // the intake by age 7, and missed five of the six copies.
     for (int bank = 0; bank < 8; bank++) begin
       int lowest;
       page = page_t'(36'h2C0 + bank);
@@ -1802,11 +1805,9 @@ module salinas_amo_tb;
       for (int group = 0; group < INTAKE_DEPTH; group++) begin
         longint bound;
         bit [31:0] value;
-        void'(send(0, ADD, word_address(page, bank, 1), random_operand(ADD), 64'h0, 0));
-        wait_sent(100, "intake ages");
         write_register(PARK_MAX, 32'h0);
         u_req0.restart_count();
-        for (int count = 0; count < 4; count++)
+        for (int count = 0; count < 5; count++)
           void'(send(0, FADD, address, random_operand(FADD), 64'h0, 0));
         wait_sent(100, "intake ages");
         wait_cycles(24);
@@ -1816,9 +1817,9 @@ module salinas_amo_tb;
         foreach (u_req0.history[n])
           if (u_req0.history[0] + 6 + 3 * n - u_req0.history[n] > bound)
             bound = u_req0.history[0] + 6 + 3 * n - u_req0.history[n];
-        if (bound < 12)
+        if (bound < 14)
           board.error($sformatf("intake ages: bank %0d group %0d taken over %0d cycles, not one a cycle", bank,
-                                group, u_req0.history[3] - u_req0.history[0] + 1));
+                                group, u_req0.history[4] - u_req0.history[0] + 1));
         read_register(PARK_MAX, value);
         if (value < bound || value > 31)
           board.error($sformatf("intake ages: bank %0d group %0d, PARK_MAX reads %0d, the adds need at least %0d",
@@ -1827,7 +1828,7 @@ module salinas_amo_tb;
           lowest = value;
       end
       release_and_wait(3000, "intake ages");
-      $display("intake ages: bank %0d, PARK_MAX at least %0d after four same-word FP32 adds", bank, lowest);
+      $display("intake ages: bank %0d, PARK_MAX at least %0d after five same-word FP32 adds", bank, lowest);
     end
 
     // C3: A at a cycle, its page's notice in A's page stage, and B to the same word k cycles after A,
@@ -2139,6 +2140,35 @@ module salinas_amo_tb;
     wait_idle(3000, "spaced atomics");
     board.close_words();
     expect_register(PARK_MAX, 32'd6, "PARK_MAX without contention");
+
+    // Every table entry of every bank joined from slots above 63. The words of a bank take their
+    // atomics in turn, so each join finds its predecessor's slot in the table rather than in stage C,
+    // and nine rounds of 14 words take slots up to 125.
+    // Seen to fail on a copy of the RTL with bit 6 of entry 8's tail held at 0 where bank 0 reads the
+    // tail for a join: link words went 64 slots low, the walks returned an atomic of an earlier word a
+    // second time and requester 0, which was never taken, and 122 atomics never returned.
+    begin
+      page_t page;
+      page = page_t'(36'h508);
+      u_mmu.hold_all = 1'b1;
+      for (int round = 0; round < SLOTS / ORDER_ENTRIES; round++)
+        for (int word = 0; word < ORDER_ENTRIES; word++)
+          for (int bank = 0; bank < 4; bank++) begin
+            void'(send(0, ADD, word_address(page, bank, word), next_random(random_state), 64'h0, 0));
+            void'(send(1, ADD, word_address(page, bank + 4, word), next_random(random_state), 64'h0, 0));
+          end
+      wait_sent(4000, "tails");
+      wait_cycles(20);
+      u_mmu.hold_all = 1'b0;
+      wait_idle(8000, "tails");
+      for (int bank = 0; bank < 8; bank++)
+        for (int word = 0; word < ORDER_ENTRIES; word++)
+          expect_operations(word_address(page, bank, word), 1, $sformatf("tails: bank %0d word %0d", bank, word));
+      board.close_words();
+      $display("tails: %0d words of %0d atomics in every bank, each joined from its own entry",
+               ORDER_ENTRIES, SLOTS / ORDER_ENTRIES);
+    end
+
     check_idle_registers("capacity");
   endtask
 
