@@ -238,6 +238,51 @@ killed by a behaviour that a run of bench length reaches:
 
 Both stay surviving, with the argument in the design review as M1 and M2.
 
+The bank's own run of the check (release-4) left three survivors, each a gap in the bench:
+
+- Mutant 20 holds bit 3 of one step of the FP32 combine adder's leading-zero count at 1. Where the
+  sum's leading one lies at bits 4 to 11, the result comes out 2\ :sup:`8` too small. No pair of the
+  bench cancelled that deeply. The generated FP32 cases now hold 24 pairs that cancel to every depth
+  from bit 3 to bit 25 of the sum, and one across an exponent step, run in every bank through both
+  adders (3,232 pairs in place of 3,040).
+- Mutant 25 holds bit 6 of entry 8's tail at 0 where a join reads it, so a join to a word whose
+  newest atomic sits in park slot 64 or above writes its link 64 slots low. Only bank 3's entries 0
+  to 3 had been joined from such slots. ``+test=capacity`` now joins every table entry of every bank
+  from slots up to 125, nine rounds of 14 words a bank, and checks one L2 operation a word and the
+  returns against one serial order.
+- Mutant 92 holds bit 3 of one intake entry's age at 0. The intake-age groups of
+  ``+test=pipeline`` sent four same-word FP32 adds, whose last leaves the intake at age 7. Each group
+  now sends five, so the last reaches age 9 in every entry, and the bound on ``PARK_MAX`` rises from
+  12 to 14.
+
+Each change was seen to fail on copies of the RTL with the mutation in bank 0 and to pass on the
+RTL, as the comments above them say. mutants-1 is ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants`` at commit ``7c90c9d``, each level with an ``--out`` of its own:
+
+=============== ======================== ======================== =========================
+Level           release-4, all, control  mutants-1, all, control  Survivors in mutants-1
+=============== ======================== ======================== =========================
+``amo_bank``    93.3% and 95.0%          100% and 100%            none
+``salinas_amo`` 93.3% and 100%           93.3% and 100%           15 and 21, as before
+=============== ======================== ======================== =========================
+
+::
+
+    mutants all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Coverage did not move (bank 100% of lines and branches, top 100% and 99.8%). The added runs take
+about 3 us more of simulated time. The new tests also ran on the synthesized netlists of route-14,
+where sign-off's gatesim check passed at both levels (24 of 24 items each, run with ``--only
+gatesim`` and an ``--out`` of its own).
+
+With the new capacity block placed ahead of the page-count checks, the top's mutant 11 (the page
+table's count compared with zero) survived, because returns that take two from a count in one
+cycle can step past 64 depending on the return ports' timing. The block now comes last and the
+mutant is caught again, but that page-count check depends on the timing of the returns ahead of
+it. The intake-age check is a lower bound on ``PARK_MAX``, so a fault that raises ages is not
+caught by it.
+
 Compare points on random cycles
 -------------------------------
 
