@@ -274,7 +274,13 @@ Level           release-4, all, control  mutants-1, all, control  Survivors in m
 Coverage did not move (bank 100% of lines and branches, top 100% and 99.8%). The added runs take
 about 3 us more of simulated time. The new tests also ran on the synthesized netlists of route-14,
 where sign-off's gatesim check passed at both levels (24 of 24 items each, run with ``--only
-gatesim`` and an ``--out`` of its own).
+gatesim`` and an ``--out`` of its own). signoff-9 is the whole sign-off of each level at commit
+``895ed0a`` on the route-14 build, with the new bench, one level at a time::
+
+    SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its timing, power and layout figures are those of release-4.
 
 With the new capacity block placed ahead of the page-count checks, the top's mutant 11 (the page
 table's count compared with zero) survived, because returns that take two from a count in one

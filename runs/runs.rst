@@ -65,6 +65,8 @@ release-4   ``salinas_amo``       sign-off  +11.0     0          +12.4          
 release-4   both, flat            flat      +12.2     0          +11.3                                          release.rst
 mutants-1   ``amo_bank``          bench     n/a       n/a        n/a                                            closure.rst
 mutants-1   ``salinas_amo``       bench     n/a       n/a        n/a                                            closure.rst
+signoff-9   ``amo_bank``          sign-off  +25.7     0          +11.3               0     5,854.9              closure.rst
+signoff-9   ``salinas_amo``       sign-off  +11.0     0          +12.4               0     10,333               closure.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
