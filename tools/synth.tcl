@@ -45,6 +45,22 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $level {*}$boxes {*}$::env(SYNTH_FILES)
 link_design
 
+# Keep the nets that a patch after routing taps
+# dont_touch holds each net under its name with a driver of its own, so that a metal-only ECO finds it.
+set taps {}
+foreach pattern $::env(SYNTH_KEEP_NETS) {
+    set nets [get_nets -quiet -hierarchical $pattern]
+    if {![llength $nets]} {
+        puts "synth: no net matches $pattern, which the patch must tap"
+        exit 1
+    }
+    lappend taps {*}$nets
+}
+puts "synth: [llength $taps] nets kept by name"
+if {[llength $taps]} {
+    set_dont_touch $taps
+}
+
 # Keep the clock gates of the RTL, also those that are always enabled
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 puts "synth: [llength $gates] clock gates kept"

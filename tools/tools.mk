@@ -37,6 +37,8 @@ SYNTH_RESETS_salinas_amo := rst_n reg_rst_n
 SYNTH_MACRO_LIBS_amo_bank := $(MEMORY_LIB)
 SYNTH_MACRO_LIBS_salinas_amo := $(MEMORY_LIB) $(AMO_BANK_LIB)
 SYNTH_BLACKBOXES_amo_bank :=
+SYNTH_KEEP_NETS_amo_bank := free[*] found full advance u_order_table*entry_free[*] u_order_table*free_pick[*]
+SYNTH_KEEP_NETS_salinas_amo :=
 SYNTH_BLACKBOXES_salinas_amo :=
 
 .PHONY: FORCE synth equiv
@@ -58,7 +60,7 @@ SYNTH_INPUTS_$(1) = $$(SYNTH_FILES_$(1)) constraints/grade.tcl constraints/$(1).
 
 # The netlist is the same at any thread count, so the threads stay out of the stamp.
 $$(SYNTH_DIR_$(1))/inputs.sha256: FORCE
-	$$(call content_stamp,$$(SYNTH_INPUTS_$(1)),$(GATESYN_VERSION) $$(SYNTH_EFFORT) $$(SYNTH_LEAK_PRICE) $$(SYNTH_RESETS_$(1)) $$(SYNTH_BLACKBOXES_$(1)))
+	$$(call content_stamp,$$(SYNTH_INPUTS_$(1)),$(GATESYN_VERSION) $$(SYNTH_EFFORT) $$(SYNTH_LEAK_PRICE) $$(SYNTH_RESETS_$(1)) $$(SYNTH_BLACKBOXES_$(1)) $$(SYNTH_KEEP_NETS_$(1)))
 
 $$(SYNTH_DIR_$(1))/$(1).v $$(SYNTH_DIR_$(1))/$(1).sdc &: $$(SYNTH_DIR_$(1))/inputs.sha256
 	@echo "synthesis: $(1)"
@@ -74,6 +76,7 @@ $$(SYNTH_DIR_$(1))/$(1).v $$(SYNTH_DIR_$(1))/$(1).sdc &: $$(SYNTH_DIR_$(1))/inpu
 	SYNTH_LEAK_PRICE=$$(SYNTH_LEAK_PRICE) \
 	SYNTH_RESETS="$$(SYNTH_RESETS_$(1))" \
 	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" \
+	SYNTH_KEEP_NETS="$$(SYNTH_KEEP_NETS_$(1))" \
 	SYNTH_FILES="$$(addprefix $$(SYNTH_DIR_$(1))/sources/,$$(SYNTH_FILES_$(1)))" \
 	SYNTH_SDC=constraints/$(1).sdc \
 	SYNTH_SDC_DIR=/opt/signoff \
