@@ -42,8 +42,8 @@ floorplan_inputs_amo_bank := $(addprefix flow/amo_bank/,config.mk pins.tcl macro
 floorplan_inputs_salinas_amo := $(addprefix flow/salinas_amo/,config.mk tracks.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl) \
   $(bank_views)
 place_inputs_salinas_amo := flow/salinas_amo/spine.tcl flow/salinas_amo/channels.tcl
-place_inputs = $(addprefix flow/$(1)/,place.mk place.tcl scan_stitch.tcl) $(place_inputs_$(1)) flow/common/scan_chains.tcl \
-  flow/common/write_placed.tcl
+place_inputs = $(addprefix flow/$(1)/,place.mk place.tcl scan_stitch.tcl spares.tcl) $(place_inputs_$(1)) flow/common/scan_chains.tcl \
+  flow/common/write_placed.tcl flow/common/spares.tcl
 
 # Floorplan and placement of a level
 define level_rules
@@ -79,6 +79,11 @@ $(call stamps,$(1))/picture.sha: $(call results,$(1))/3_place.def flow/common/pi
 runs/$(1)_placed.png: $(call stamps,$(1))/picture.sha
 	QT_QPA_PLATFORM=offscreen $$(call open_script,$(1),flow/common/picture.tcl,PICTURE=$(CURDIR)/$$@ \
 	  PICTURE_DEF=$(call results,$(1))/3_place.def)
+
+# Placed level with its spare cells marked
+runs/$(1)_spares.png: $(call stamps,$(1))/picture.sha
+	QT_QPA_PLATFORM=offscreen $$(call open_script,$(1),flow/common/picture.tcl,PICTURE=$(CURDIR)/$$@ \
+	  PICTURE_DEF=$(call results,$(1))/3_place.def PICTURE_MARK=spare_*)
 
 # Timing of the placed level at the slow corner, and its cell counts
 timing-$(1): $(call results,$(1))/3_place.odb
@@ -223,9 +228,16 @@ $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 .PHONY: top-views
 top-views: $(call level_views,salinas_amo)
 
+# Spare cells of each placed level: count, mix, area, leakage and utilization, into build/LEVEL/spares.txt
+.PHONY: spare-report
+spare-report: $(foreach level,$(LEVELS),$(call results,$(level))/3_place.def)
+	$(foreach level,$(LEVELS),$(call open_script,$(level),scripts/spare_report.tcl,SPARE_DEF=$(call results,$(level))/3_place.def \
+	  SPARE_SYNTH_COUNTS=$(BUILD_DIR)/$(level)/synth/$(level).counts.txt) > $(BUILD_DIR)/$(level)/spares.log 2>&1 && \
+	  grep "^spares:" $(BUILD_DIR)/$(level)/spares.log > $(BUILD_DIR)/$(level)/spares.txt && cat $(BUILD_DIR)/$(level)/spares.txt &&) true
+
 # Pictures of the placed levels
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png runs/$(level)_spares.png)
 
 # Flow of a landing: the bank through placement, checked
 .PHONY: ci-flow

@@ -161,9 +161,15 @@ proc trace {in_port out_port} {
 # Flops that a chain must hold: every flop but the reset synchronizers, which have no scan twin
 proc check_flops {chained} {
   set scan 0
+  set spares 0
   set plain {}
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      check_spare $inst
+      incr spares
+      continue
+    }
     if {[string match SDF* $master]} {
       incr scan
       if {![dict exists $chained $inst]} {
@@ -177,7 +183,32 @@ proc check_flops {chained} {
     fail "[llength $plain] flops without scan, such as [lindex $plain 0]"
   }
   if {$scan == [dict size $chained] && [llength $plain] == 0} {
-    pass "all $scan scan flops on the chains"
+    pass "all $scan scan flops on the chains, $spares spare cells off them"
+  }
+}
+
+# A spare stays off the chains and clocks: every input on a tie cell, every output open
+proc check_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[[$other getInst] getMaster] getName]
+          }
+        }
+      }
+      if {![string match TIE* $driver]} {
+        fail "spare [$inst getName] pin [[$iterm getMTerm] getName] is not tied"
+      }
+    } elseif {$net ne "NULL" && ![string match TIE* [[$inst getMaster] getName]]} {
+      fail "spare [$inst getName] drives [$net getName]"
+    }
   }
 }
 
@@ -204,7 +235,7 @@ proc check_clock {name flops} {
 proc check_enable {} {
   set flops 0
   foreach inst [$::block getInsts] {
-    if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr flops
     }
   }

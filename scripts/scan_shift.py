@@ -449,7 +449,9 @@ def trace_chains(module, cells, blocks, scan_in, scan_out):
     links = Connectivity(module, cells)
     if scan_in not in module.directions or scan_out not in module.directions:
         raise TraceError(f"{module.name}: no {scan_in} or {scan_out} port")
-    flops = {name for name, (master, _) in module.instances.items() if cells[master].kind == "scan_flop"}
+    # Spare flops (spare_*) are tied off and belong to no chain
+    flops = {name for name, (master, _) in module.instances.items()
+             if cells[master].kind == "scan_flop" and not name.startswith("spare_")}
     block_chains = {}
     for name, (master, _) in module.instances.items():
         if master in blocks:

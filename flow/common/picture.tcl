@@ -26,6 +26,9 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Shape Types/Pin Names" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
+  if {[info exists ::env(PICTURE_MARK)]} {
+    select -type Inst -name $::env(PICTURE_MARK) -highlight 0
+  }
   save_image -resolution $::picture_resolution $::env(PICTURE)
 } false
 puts "picture: $::env(PICTURE)"

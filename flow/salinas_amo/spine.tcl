@@ -280,3 +280,6 @@ puts "spine: $index broadcasts rebuilt, $removed repeaters of placement taken ou
 
 # Port repeaters in the channels
 source [file join [file dirname [info script]] channels.tcl]
+
+# Spare cells along the spine
+source [file join [file dirname [info script]] spares.tcl]
