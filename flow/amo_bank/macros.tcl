@@ -55,3 +55,23 @@ foreach inst $memories place $places {
   $inst setPlacementStatus FIRM
   puts "macros: [$inst getName] at [format {%.3f %.3f} $x $bottom] $orientation"
 }
+
+# Keep M5 off a strip just inside each memory's pin edge
+# A via onto M4 there puts its M4 enclosure into the end-of-line keep-out of the memory's M4 supply
+# bars, 48 nm inside the edge. The router saw it as clean, and sign-off's rule check did not, so the
+# router must reach each pin from the M5 track just outside the edge or along M4.
+set m5 [[$block getTech] findLayer M5]
+set inside [expr {round(0.024 * $dbu)}]
+set depth [expr {round(0.300 * $dbu)}]
+foreach inst $memories {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set left [expr {[$box xMax] - $depth}]
+    set right [expr {[$box xMax] - $inside}]
+  } else {
+    set left [expr {[$box xMin] + $inside}]
+    set right [expr {[$box xMin] + $depth}]
+  }
+  odb::dbObstruction_create $block $m5 $left [$box yMin] $right [$box yMax]
+  puts "macros: M5 kept off [format {%.3f to %.3f} [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]] um over [$inst getName]'s pins"
+}
