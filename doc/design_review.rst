@@ -331,5 +331,89 @@ and checks that cover each case, or says plainly what is not covered yet.
      - mutants check of the top's sign-off; the probe is not part of the
        bench
 
+Release 1.2 review
+------------------
+
+The plan for spare cells and the first metal-only ECO had the same review by
+reading, against the requirements, release 1.1's RTL and flow scripts and the
+sign-off tool's notes on ``[frozen]`` and ECOs. It found the change itself
+sound: allocation already wins over a free in an entry's state, an entry
+being freed is already no predecessor, and the sequencer copies every field
+that a return needs when its job starts. Its ids S1 to S6 are its own, apart
+from the second reading's S1 to S5 above. Runs that are not made yet are
+marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - A freed entry that counts as free in the same cycle changes ``full``
+       and so ``advance``, which reaches the state, flags, key clock-gate
+       enables and cursors of all 14 entries, the stage C and L valid
+       registers, the intake's pop and credit and the free list. A patch
+       copied from a resynthesis rebuilds those cones around ``found``, a
+       14-entry compare of about 800 cells, against a pool of about 350
+       spares.
+     - serious
+     - The smallest hand-derived patch: ``free`` ORed into the inputs of the
+       pick and of ``full``, then the pick, ``full`` and ``advance`` as far
+       as needed. The base synthesis keeps the nets that it taps, and six
+       focus clusters sit at the cone.
+     - open: equivalence of the patched netlist with the synthesized
+       patched RTL, and the count of spares used per cluster
+   * - S2
+     - The routed base is filled, so new cells in free sites remove fill,
+       which the ``[frozen]`` table's ``base_layers`` and ``placement`` fail.
+     - serious
+     - A fallback is a second ECO configuration with ``base_layers`` dropped
+       and the removed fill listed under ``except`` with its reason, called
+       an all-layer ECO.
+     - open: the ``[frozen]`` check of the released configuration
+   * - S3
+     - The plan named a path from the return handshake into allocation that
+       does not exist: ``free`` is decoded from registers only, and
+       ``ret_ready`` only steers the hold multiplexer. The real new endpoints
+       are the 14 ``u_key_gate`` enables, whose gating check falls earlier
+       than a flop's setup, and the loads of ``advance``.
+     - serious
+     - ``free`` stays register-decoded (the RTL patch reads only
+       ``entry_free`` and ``free``), and those endpoints are named.
+     - open: the flow's routed timing of the patched bank at those
+       endpoints, and sign-off's gating and setup slack
+   * - S4
+     - The router moves neighbours and clock trunks even with fixed wires and
+       ``dont_touch``, and ``[frozen]`` compares clock cells, places and
+       sinks, not wires. An 11 ps shift in the bank's clock latency fails
+       the top or flat timing, and a frozen top cannot repair it.
+     - serious
+     - The ECO routes the changed nets with the clock nets and untouched
+       nets held as special wires; the patched bank's views are compared arc
+       by arc with the base's, and flat timing runs before the top's ECO
+       sign-off.
+     - open: that comparison and flat timing on the patched layout
+   * - S5
+     - Two more configurations and a new workload at two sizes would push
+       the landing checks past their aim of 20 minutes.
+     - serious
+     - CI runs the ECO's bench and ``workload_refill`` at 14 entries only;
+       ``make signoff`` runs 8 and 14 and the routed netlists.
+     - open: CI time recorded at the landing that adds them
+   * - S6
+     - The base's refill parks reach 10 cycles because a new word reaches
+       the lookup 1 to 4 cycles early while the return crossbar holds a
+       return back for up to 7 cycles. The ECO gains one cycle, so one more
+       cycle of hold-back would fail the goal of 9.
+     - moderate
+     - A directed case holds a bank's return back for the longest time that
+       the crossbar allows while new words meet a full table, at the bar of
+       9 cycles, listed as a miss if it fails.
+     - open: that case in the ECO's testbench
+
 The message and pipeline models are described in the Salinas-AMO protocol
 models.

@@ -1241,6 +1241,67 @@ only an inverted output, so a chain inverts at each flop, and every chain
 of this design has an even number of inversions from ``scan_in`` to
 ``scan_out``.
 
+Spare cells
+-----------
+
+Both levels carry a pool of spare gates for fixes after masks. The pool is
+sized from the fixes that such a block most likely needs. The first is the
+ordering table's reuse of an entry that the sequencer frees in the same
+cycle, which ORs ``free`` into the inputs of the lowest-entry pick and of
+``full``: about 14 NOR2 and 14 inverters, with a few NAND2 and buffers where
+the pick, ``full`` or ``advance`` must be rebuilt for timing. Others are a
+hold fix after masks (a delay cell or a buffer on an input), a flag or state
+fix in control logic (a few NAND2, NOR2, AOI21 and OAI21, and sometimes a
+register), an inverted polarity (an inverter) and a parity or compare fix
+(XOR2). About 1.5% of each level's synthesized cells covers several such
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - bank (``amo_bank``)
+     - top (``salinas_amo``)
+   * - grid of clusters
+     - every 16 um over the core, clear of the memories
+     - every 25 um along the spine
+   * - grid cluster mixes, in turn
+     - INVx1, INVx3, BUFx2, NAND2, NOR2, AOI21, XOR2, TIEHI; and INVx1,
+       BUFx4, NAND2, NOR2, OAI21, HB4xp67, TIELO
+     - INVx1, BUFx2, NAND2, NOR2, AOI21; INVx3, BUFx4, NAND2, NOR2, OAI21;
+       and INVx1, XOR2, NAND2, HB4xp67, TIEHI
+   * - scan flops (SDFHx1)
+     - one in every third grid cluster
+     - one in every fourth
+   * - focus clusters, low threshold
+     - six of 15 gates (4 INVx1, INVx3, BUFx4, 3 NAND2, 4 NOR2, AOI21,
+       OAI21) at the centroids of the pins of ``free``, ``found``, ``full``,
+       ``advance``, ``entry_free`` and ``free_pick`` and of the key clock gates
+     - five of 10 gates, two at the page table and one each at the request
+       crossbar, the return crossbar and the replay arbiter
+   * - spares as placed
+     - 341 in 38 clusters, 1.45% of 23,593 cells
+     - 413 in 74 clusters
+
+The six focus clusters of the bank hold 24 NOR2 and 30 inverters, and the
+grid clusters within 20 um of the cone add more. Whether the reuse patch
+takes at most half of what lies within 20 um of its cone is read from the
+patch's count of spares used per cluster, which is not yet made.
+
+Spares are placed after global placement, so that the clusters follow the
+logic, and legalized with it. Every input is held by a tie cell of its own
+cluster (at most 24 inputs each), and every gate and tie cell is
+``dont_touch``. Spare flops stay free for the tree builder, which stops on a
+``dont_touch`` flop, with their clock, data, scan and enable pins tied low.
+Every spare is named ``spare_*``, and the scan checks pass over those names.
+Spares count in placed utilization: the bank places at 54.2% with them and
+53.9% without, within the floorplan's one point of 54%.
+
+The base synthesis keeps ``free``, ``found``, ``full``, ``advance``,
+``u_order_table.entry_free`` and ``u_order_table.free_pick`` as named nets,
+each with a driver of its own, so that a patch finds them after routing.
+
 Verification
 ------------
 

@@ -67,6 +67,10 @@ mutants-1   ``amo_bank``          bench     n/a       n/a        n/a            
 mutants-1   ``salinas_amo``       bench     n/a       n/a        n/a                                            closure.rst
 signoff-9   ``amo_bank``          sign-off  +25.7     0          +11.3               0     5,854.9              closure.rst
 signoff-9   ``salinas_amo``       sign-off  +11.0     0          +12.4               0     10,333               closure.rst
+base-1      ``amo_bank``          routed    +23.2     0          +10.3               2                          spares.rst
+base-1      ``salinas_amo``       routed    +44.2     0          +11.1                                          spares.rst
+base-2      ``amo_bank``          sign-off  +64.2     0          +10.6               0     5,788.6              spares.rst
+eco-route-1 ``amo_bank``          routed                                  0         0                          eco_route.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1

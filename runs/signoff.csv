@@ -3,18 +3,18 @@ amo_bank,bench_cycles,5830
 amo_bank,bench_park_cycles_max,6
 amo_bank,bench_return_per_cycle,2
 amo_bank,bench_take_per_cycle,2
-amo_bank,cell_area_um2,5854.88
+amo_bank,cell_area_um2,5788.58
 amo_bank,core_area_um2,11536.9
 amo_bank,die_area_um2,11647.2
 amo_bank,excepted_endpoints,0
 amo_bank,exceptions,2
-amo_bank,hold_slack_ns,0.011256
+amo_bank,hold_slack_ns,0.010553
 amo_bank,period_ns,1.25
-amo_bank,power_mw,28.1557
-amo_bank,setup_slack_ns,0.02571
-amo_bank,synth_cells,23488
+amo_bank,power_mw,28.107
+amo_bank,setup_slack_ns,0.064174
+amo_bank,synth_cells,23590
 amo_bank,timed_endpoints,27712
-amo_bank,wire_length_um,212832
+amo_bank,wire_length_um,211070
 salinas_amo,bench_cycles,5830
 salinas_amo,bench_park_cycles_max,6
 salinas_amo,bench_return_per_cycle,2
