@@ -38,7 +38,7 @@ FORCE:
 
 # Stage inputs besides the previous stage
 bank_views := $(addprefix $(call results,amo_bank)/,amo_bank.lef amo_bank_slow.lib amo_bank_typ.lib amo_bank_fast.lib)
-floorplan_inputs_amo_bank := $(addprefix flow/amo_bank/,config.mk pins.tcl macros.tcl strips.tcl pdn.tcl scan_swap.tcl)
+floorplan_inputs_amo_bank := $(addprefix flow/amo_bank/,config.mk pins.tcl keep_nets.tcl macros.tcl strips.tcl pdn.tcl scan_swap.tcl)
 floorplan_inputs_salinas_amo := $(addprefix flow/salinas_amo/,config.mk tracks.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl) \
   $(bank_views)
 place_inputs_salinas_amo := flow/salinas_amo/spine.tcl flow/salinas_amo/channels.tcl

@@ -21,3 +21,6 @@ if {$missing ne {}} {
 # Spread them over the edge, 2 um in from the corners, alternating M3 and M5
 set die [[ord::get_db_block] getDieArea]
 pins::spread $ports north [expr {[pins::microns [$die xMin]] + 2.0}] [expr {[pins::microns [$die xMax]] - 2.0}] {M3 M5}
+
+# Hold the ECO's tap nets before the floorplan's buffer removal and every later repair
+source [file join [file dirname [info script]] keep_nets.tcl]
