@@ -52,6 +52,24 @@ define content_stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
 endef
 
+# Synthesis script on a level's sources, copied under a folder: $(call synth_run,LEVEL,OUT,SOURCES)
+synth_run = SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$(1))" \
+	SYNTH_LEFS="$(KIT_LEFS)" \
+	SYNTH_RC=$(KIT_RC) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_RESETS="$(SYNTH_RESETS_$(1))" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	SYNTH_KEEP_NETS="$(SYNTH_KEEP_NETS_$(1))" \
+	SYNTH_FILES="$(addprefix $(3)/,$(SYNTH_FILES_$(1)))" \
+	SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_SDC_DIR=/opt/signoff \
+	gatesyn tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+synth_words = $(GATESYN_VERSION) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_RESETS_$(1)) $(SYNTH_BLACKBOXES_$(1)) \
+	$(SYNTH_KEEP_NETS_$(1))
+
 # Synthesis of one level
 define synth_level
 SYNTH_DIR_$(1) := $(BUILD_DIR)/$(1)/synth
@@ -60,27 +78,14 @@ SYNTH_INPUTS_$(1) = $$(SYNTH_FILES_$(1)) constraints/grade.tcl constraints/$(1).
 
 # The netlist is the same at any thread count, so the threads stay out of the stamp.
 $$(SYNTH_DIR_$(1))/inputs.sha256: FORCE
-	$$(call content_stamp,$$(SYNTH_INPUTS_$(1)),$(GATESYN_VERSION) $$(SYNTH_EFFORT) $$(SYNTH_LEAK_PRICE) $$(SYNTH_RESETS_$(1)) $$(SYNTH_BLACKBOXES_$(1)) $$(SYNTH_KEEP_NETS_$(1)))
+	$$(call content_stamp,$$(SYNTH_INPUTS_$(1)),$$(call synth_words,$(1)))
 
 $$(SYNTH_DIR_$(1))/$(1).v $$(SYNTH_DIR_$(1))/$(1).sdc &: $$(SYNTH_DIR_$(1))/inputs.sha256
 	@echo "synthesis: $(1)"
 	@rm -rf $$(SYNTH_DIR_$(1))/stages $$(SYNTH_DIR_$(1))/sources $$(SYNTH_DIR_$(1))/$(1).v $$(SYNTH_DIR_$(1))/$(1).sdc
 	@mkdir -p $$(SYNTH_DIR_$(1))/sources
 	@cp --parents $$(SYNTH_FILES_$(1)) $$(SYNTH_DIR_$(1))/sources
-	@SYNTH_THREADS=$(TOOL_THREADS) \
-	SYNTH_LIBS="$$(SLOW_LIBS)" \
-	SYNTH_MACRO_LIBS="$$(SYNTH_MACRO_LIBS_$(1))" \
-	SYNTH_LEFS="$$(KIT_LEFS)" \
-	SYNTH_RC=$$(KIT_RC) \
-	SYNTH_EFFORT=$$(SYNTH_EFFORT) \
-	SYNTH_LEAK_PRICE=$$(SYNTH_LEAK_PRICE) \
-	SYNTH_RESETS="$$(SYNTH_RESETS_$(1))" \
-	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" \
-	SYNTH_KEEP_NETS="$$(SYNTH_KEEP_NETS_$(1))" \
-	SYNTH_FILES="$$(addprefix $$(SYNTH_DIR_$(1))/sources/,$$(SYNTH_FILES_$(1)))" \
-	SYNTH_SDC=constraints/$(1).sdc \
-	SYNTH_SDC_DIR=/opt/signoff \
-	gatesyn tools/synth.tcl $(1) $$(SYNTH_DIR_$(1)) > $$(SYNTH_DIR_$(1))/synth.log 2>&1 || { tail -20 $$(SYNTH_DIR_$(1))/synth.log; exit 1; }
+	@$$(call synth_run,$(1),$$(SYNTH_DIR_$(1)),$$(SYNTH_DIR_$(1))/sources)
 	@grep -E "^synth:|FLOW-04[0-2]|SDC-00" $$(SYNTH_DIR_$(1))/synth.log || true
 	@cat $$(SYNTH_DIR_$(1))/$(1).counts.txt
 
@@ -92,6 +97,30 @@ endef
 $(eval $(call synth_level,amo_bank))
 $(eval $(call synth_level,salinas_amo))
 
+# Bank with the ECO's RTL patch, the reference of the metal-only patch, from the base's script and
+# settings. A patch that does not apply exactly stops the build.
+ECO_RTL_PATCH := eco/rtl.patch
+ECO_SOURCES_amo_bank := $(BUILD_DIR)/eco/amo_bank/sources
+SYNTH_DIR_amo_bank_eco := $(BUILD_DIR)/eco/amo_bank/synth
+
+$(SYNTH_DIR_amo_bank_eco)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS_amo_bank) $(ECO_RTL_PATCH),$(call synth_words,amo_bank))
+
+$(SYNTH_DIR_amo_bank_eco)/amo_bank.v $(SYNTH_DIR_amo_bank_eco)/amo_bank.sdc &: $(SYNTH_DIR_amo_bank_eco)/inputs.sha256
+	@echo "synthesis: amo_bank with $(ECO_RTL_PATCH)"
+	@rm -rf $(ECO_SOURCES_amo_bank) $(SYNTH_DIR_amo_bank_eco)/stages $(SYNTH_DIR_amo_bank_eco)/amo_bank.v \
+		$(SYNTH_DIR_amo_bank_eco)/amo_bank.sdc
+	@mkdir -p $(ECO_SOURCES_amo_bank)
+	@cp --parents $(SYNTH_FILES_amo_bank) $(ECO_SOURCES_amo_bank)
+	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES_amo_bank) < $(ECO_RTL_PATCH) || \
+		{ echo "synthesis: $(ECO_RTL_PATCH) does not apply to the bank's sources"; exit 1; }
+	@$(call synth_run,amo_bank,$(SYNTH_DIR_amo_bank_eco),$(ECO_SOURCES_amo_bank))
+	@grep -E "^synth:|FLOW-04[0-2]|SDC-00" $(SYNTH_DIR_amo_bank_eco)/synth.log || true
+	@cat $(SYNTH_DIR_amo_bank_eco)/amo_bank.counts.txt
+
+.PHONY: synth-amo_bank-eco
+synth-amo_bank-eco: $(SYNTH_DIR_amo_bank_eco)/amo_bank.v
+
 # Equivalence of a bank netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with every input one folder below. Scan outputs come off both designs and scan_en is held at 0.
@@ -100,19 +129,20 @@ EQUIV_LIBS = $(SLOW_LIBS) $(MEMORY_LIB)
 
 define equiv_netlist
 EQUIV_DIR_$(1) := $(BUILD_DIR)/amo_bank/synth/equiv/$(1)
+EQUIV_SOURCES_$(1) := $(or $(5),$(SYNTH_DIR_amo_bank)/sources)
 
 $$(EQUIV_DIR_$(1))/inputs.sha256: $(2) FORCE
-	$$(call content_stamp,$$(addprefix $$(SYNTH_DIR_amo_bank)/sources/,$$(SYNTH_FILES_amo_bank)) $(2) $(4) tools/equiv.yaml tools/drop_ports.tcl tools/tools.mk $$(EQUIV_LIBS),$(EQCHECK_VERSION) $(GATESYN_VERSION) $$(EQUIV_WALL_S) $$(TOOL_THREADS))
+	$$(call content_stamp,$$(addprefix $$(EQUIV_SOURCES_$(1))/,$$(SYNTH_FILES_amo_bank)) $(2) $(4) tools/equiv.yaml tools/drop_ports.tcl tools/tools.mk $$(EQUIV_LIBS),$(EQCHECK_VERSION) $(GATESYN_VERSION) $$(EQUIV_WALL_S) $$(TOOL_THREADS))
 
 $$(EQUIV_DIR_$(1))/passed: $$(EQUIV_DIR_$(1))/inputs.sha256
-	@echo "equivalence: $(2) against the RTL"
+	@echo "equivalence: $(2) against the RTL in $$(EQUIV_SOURCES_$(1))"
 	@$(if $(4),cmp -s $(4) $$(SYNTH_DIR_amo_bank)/amo_bank.v || \
 		{ echo "equivalence: $(2) comes from an older synthesized netlist and must be placed again"; exit 1; })
 	@rm -rf $$(EQUIV_DIR_$(1))/in $$(EQUIV_DIR_$(1))/passed
 	@mkdir -p $$(EQUIV_DIR_$(1))/in
 	@gatesyn ref --top amo_bank $$(addprefix --lib ,$$(EQUIV_LIBS)) --remove-port scan_out \
 		--findings $$(EQUIV_DIR_$(1))/in/ref.findings -o $$(EQUIV_DIR_$(1))/in/ref.v \
-		$$(addprefix $$(SYNTH_DIR_amo_bank)/sources/,$$(SYNTH_FILES_amo_bank)) \
+		$$(addprefix $$(EQUIV_SOURCES_$(1))/,$$(SYNTH_FILES_amo_bank)) \
 		> $$(EQUIV_DIR_$(1))/ref.log 2>&1 || { tail -20 $$(EQUIV_DIR_$(1))/ref.log; exit 1; }
 	@tclsh tools/drop_ports.tcl $(2) $$(EQUIV_DIR_$(1))/in/net.v scan_out
 	@$(if $(3),cp -r $(3) $$(EQUIV_DIR_$(1))/in/stages)
@@ -135,3 +165,11 @@ equiv: equiv-synth
 BANK_LAYOUT_NETLIST ?= $(BUILD_DIR)/amo_bank/results/asap7/amo_bank/base/3_place.v
 BANK_LAYOUT_SYNTH ?= $(BUILD_DIR)/amo_bank/results/asap7/amo_bank/base/1_2_yosys.v
 $(eval $(call equiv_netlist,layout,$(BANK_LAYOUT_NETLIST),$(SYNTH_DIR_amo_bank)/stages,$(BANK_LAYOUT_SYNTH)))
+
+# Bank after the metal-only patch, against the patched RTL. The patched base must come from the
+# current synthesized netlist. It runs without hints, because the base's stages no longer hold in
+# the patched cone. With them the search was still open after 33 minutes, and without them it
+# passed in under two minutes.
+BANK_ECO_NETLIST ?= $(BUILD_DIR)/amo_bank/results/asap7/amo_bank/eco/6_final.v
+$(eval $(call equiv_netlist,eco,$(BANK_ECO_NETLIST),,$(BANK_LAYOUT_SYNTH),$(ECO_SOURCES_amo_bank)))
+$(EQUIV_DIR_eco)/inputs.sha256: $(SYNTH_DIR_amo_bank_eco)/amo_bank.v
