@@ -269,3 +269,4 @@ signoff: all
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
+include scripts/eco.mk
