@@ -101,7 +101,7 @@ bench_verdict = grep -E "^(workload(_full|_refill)?:|entry_reuse:|reuse behind|F
 		echo "$(2): FAIL, exit $$status without a clean BENCH PASS, log in $(1)"; failed=1; \
 	fi
 
-# Park misses listed in tb/pending: a row park:TEST:ENTRIES FIGURE, then its reason. A run of TEST at
+# Park misses listed in signoff/pending: a row park:TEST:ENTRIES FIGURE, then its reason. A run of TEST at
 # ENTRIES whose park figure is over WORKLOAD_PARK_MAX is a listed miss when the figure is at most the
 # listed FIGURE, and fails when it is over it. A listed row whose run meets the bound fails too, so
 # that a row is taken out once the miss is gone. The awk programs below read these pairs. Both ways
@@ -109,7 +109,7 @@ bench_verdict = grep -E "^(workload(_full|_refill)?:|entry_reuse:|reuse behind|F
 # and 11) and with a bound that the runs meet (rows that must go):
 #   make eco-bench ECO_RTL=rtl
 #   make eco-bench WORKLOAD_PARK_MAX=11
-PARK_LISTED := $(shell awk '$$1 ~ /^park:[a-z_]+:[0-9]+$$/ && $$2 ~ /^[0-9]+$$/ { printf " %s=%s", $$1, $$2 }' tb/pending 2>/dev/null)
+PARK_LISTED := $(shell awk '$$1 ~ /^park:[a-z_]+:[0-9]+$$/ && $$2 ~ /^[0-9]+$$/ { printf " %s=%s", $$1, $$2 }' signoff/pending 2>/dev/null)
 park_listed_awk = \
 	function listed_figure(key,   n, i, pair, parts) { \
 		n = split(listed, pair, " "); \
@@ -119,15 +119,15 @@ park_listed_awk = \
 	function judge_park(label, what, key, park,   allowed) { \
 		allowed = listed_figure(key); \
 		if (park <= park_max) { \
-			if (allowed >= 0) { printf "%s: FAIL, %s meets %s cycles, so tb/pending row %s must go\n", label, what, park_max, key; return 1 } \
+			if (allowed >= 0) { printf "%s: FAIL, %s meets %s cycles, so signoff/pending row %s must go\n", label, what, park_max, key; return 1 } \
 			return 0; \
 		} \
 		if (allowed >= 0 && park <= allowed) { \
-			printf "%s: MISS, %s %d cycles over %s, listed in tb/pending as %s at %d\n", label, what, park, park_max, key, allowed; \
+			printf "%s: MISS, %s %d cycles over %s, listed in signoff/pending as %s at %d\n", label, what, park, park_max, key, allowed; \
 			return 0; \
 		} \
 		printf "%s: FAIL, %s %d cycles over %s cycles%s\n", label, what, park, park_max, \
-			(allowed >= 0 ? sprintf(" and over the %d listed in tb/pending as %s", allowed, key) : ""); \
+			(allowed >= 0 ? sprintf(" and over the %d listed in signoff/pending as %s", allowed, key) : ""); \
 		return 1; \
 	}
 
