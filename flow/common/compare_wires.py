@@ -63,6 +63,8 @@ def main():
     parser.add_argument("final", help="DEF after the ECO")
     parser.add_argument("changed", help="file of the ECO's changed nets, one DEF name a line")
     parser.add_argument("--show", type=int, default=10, help="differences to print")
+    parser.add_argument("--exact", action="store_true",
+                        help="hold the changed nets to the first DEF's wires too, as when a stage copies them")
     args = parser.parse_args()
 
     with open(args.changed) as stream:
@@ -82,7 +84,7 @@ def main():
     held = 0
     for section in ("SPECIALNETS", "NETS"):
         for name, (_, tail) in base[section].items():
-            if section == "NETS" and name in changed:
+            if section == "NETS" and name in changed and not args.exact:
                 continue
             held += 1
             if name not in final[section]:
