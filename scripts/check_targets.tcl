@@ -238,8 +238,10 @@ if {$level eq "amo_bank"} {
   }
 }
 
-# Sign-off figures of a level, from its last whole run
-proc signoff_figures {name} {
+# Sign-off figures of a level, from its last whole run. SIGNOFF_SUFFIX names another configuration of
+# the level, such as _eco for the ECO's.
+proc signoff_figures {level} {
+  set name $level[expr {[info exists ::env(SIGNOFF_SUFFIX)] ? $::env(SIGNOFF_SUFFIX) : ""}]
   if {[info exists ::env(SIGNOFF_DIR)] && $::env(SIGNOFF_DIR) ne ""} {
     set path $::env(SIGNOFF_DIR)/$name/report.json
   } else {

@@ -142,3 +142,21 @@ eco-final: $(eco_results)/6_final.gds
 eco-views: $(eco_views)
 eco-timing: $(eco_timing_dir)/endpoints_slow.txt
 eco-bank: eco-final eco-views eco-timing
+
+# The top of the ECO: the base's routed top, frozen whole, merged again with the patched bank's GDS
+top_eco_results := $(BUILD_DIR)/salinas_amo/results/asap7/salinas_amo/eco
+
+$(BUILD_DIR)/salinas_amo/stamps/eco/gds.sha: $(call results,salinas_amo)/6_final.def $(eco_results)/6_final.gds \
+  flow/common/gds_without_dates.py FORCE
+	$(update_stamp)
+
+$(top_eco_results)/6_final.gds: $(BUILD_DIR)/salinas_amo/stamps/eco/gds.sha
+	@echo "eco gds: salinas_amo with the patched bank"
+	@mkdir -p $(top_eco_results) $(BUILD_DIR)/salinas_amo/logs/asap7/salinas_amo/eco
+	cp $(call results,salinas_amo)/6_final.def $(top_eco_results)/6_final.def
+	rm -f $@
+	$(call layout_flow,salinas_amo,FLOW_VARIANT=eco BANK_VIEWS=$(eco_results) do-gds)
+	$(PYTHON_EXE) flow/common/gds_without_dates.py $@
+
+.PHONY: eco-top
+eco-top: $(top_eco_results)/6_final.gds
