@@ -1285,9 +1285,10 @@ fixes.
      - 413 in 74 clusters
 
 The six focus clusters of the bank hold 24 NOR2 and 30 inverters, and the
-grid clusters within 20 um of the cone add more. Whether the reuse patch
-takes at most half of what lies within 20 um of its cone is read from the
-patch's count of spares used per cluster, which is not yet made.
+grid clusters within 20 um of the cone add more: 126 spares lie within
+20 um of a gate of the cone or a driver of ``entry_free`` or ``free``. The
+reuse patch takes 28 of them (22%), at most half as planned, and the patch
+stage fails if it ever takes more than half.
 
 Spares are placed after global placement, so that the clusters follow the
 logic, and legalized with it. Every input is held by a tie cell of its own
@@ -1300,7 +1301,11 @@ Spares count in placed utilization: the bank places at 54.2% with them and
 
 The base synthesis keeps ``free``, ``found``, ``full``, ``advance``,
 ``u_order_table.entry_free`` and ``u_order_table.free_pick`` as named nets,
-each with a driver of its own, so that a patch finds them after routing.
+each with a driver of its own, so that a patch finds them after routing. The
+layout holds all of them but ``advance`` under ``dont_touch`` from the
+floorplan on, so that no repair renames or splits them; ``advance`` stays
+free for repair to buffer, and the patch reads it only through the held
+nets.
 
 Verification
 ------------

@@ -68,3 +68,38 @@ beside a tap branch of 20 um. The spine's repeaters are now fixed in place from 
 on. base-1's top, routed against base-1's bank views, read +44.2 ps setup and +11.1 ps hold in the
 flow's routed timing. The top against base-2's bank views was routed but not signed off, so its
 transition has not been read by sign-off.
+
+base-3
+------
+
+base-2's clock-tree repair had replaced the driver of ``u_order_table.entry_free[4]``, so the
+routed bank no longer had the net that the patch taps. base-3 (commit ``ea12109``) holds the 44
+tap nets (``free``, ``entry_free`` and ``free_pick`` of each entry, ``found``, ``full``) under
+``dont_touch`` from the floorplan on (``flow/amo_bank/keep_nets.tcl``); all 44 are in the routed
+bank. The rest of the build is base-2's. The flow's routed timing of the bank reads +30.7 ps setup
+and +10.4 ps hold; the worst setup path is in the park pipeline's FP32 adder, away from the held
+nets, so the drop from base-2's +64.2 ps is the repair's different choices, not the held nets.
+
+Whole sign-off of both levels on base-3's working build, commits ``ea12109`` to ``cb67680`` (the
+later commits change the ECO, checks and documents, not the base's layout):
+
+=============================== ======================== ========================
+Figure (sign-off)               ``amo_bank``             ``salinas_amo``
+=============================== ======================== ========================
+Verdict                         SIGNOFF PASS (29 passed) see below
+Setup at SS, hold at FF         +30.7 ps, +10.4 ps       +91.8 ps, +12.6 ps
+Worst data transition at SS     58.4 ps                  61.8 ps (limit 63.2 ps)
+Clock transition at TT          20.5 ps                  22.7 ps
+Worst fanout                    30                       32
+Static IR drop                  0.360%                   0.520%
+Power                           28.1 mW                  239.5 mW
+Cell area                       5,837.8 um2              10,418.1 um2
+Synthesized cells               23,590                   26,489
+=============================== ======================== ========================
+
+The top's run passed every check but ``levels``, which read the bank's report of an earlier run of
+the same bank that had failed only ``record`` (the recorded setup slack was base-2's). With the
+record renewed (``--only slack,record --record``) the bank's whole run passed, and the top's whole
+run was made again (below). The top's worst data transition, 69.2 ps in release 1.1 at a spine
+repeater's input, is now 61.8 ps at a bank input pin: the spine's repeaters stay where placement
+put them.

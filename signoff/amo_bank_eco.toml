@@ -7,12 +7,12 @@ def = "build/amo_bank/results/asap7/amo_bank/eco/6_final.def"
 gds = "build/amo_bank/results/asap7/amo_bank/eco/6_final.gds"
 
 # A metal-only ECO on the base's routed database: ports, pins, outline, placement, every cell and
-# fill cell, the clock tree and M1 stay as the base has them; only the changed nets' wires on M2 to
-# M6 and their vias are new
+# fill cell and the clock tree stay as the base has them; only the changed nets' wires on M2 to M6
+# and their vias are new. No layer is frozen whole: every new connection to a cell pin needs a
+# VIA12, which the check counts on M1.
 [frozen]
 start = "build/amo_bank/results/asap7/amo_bank/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1"]
 
 [[macro]]
 name = "fakeregfile_128x64"

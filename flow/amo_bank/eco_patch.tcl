@@ -241,7 +241,33 @@ foreach inst [$block getInsts] {
 }
 puts "eco patch: [llength $spares] free spare cells"
 
-proc nearest_spare {pattern insts} {
+# Spares near the cone: within 20 um of a cone gate or of a driver of entry_free or free. The
+# specification sizes the clusters so that this patch takes at most half of them.
+set near_radius [expr {20.0 * $dbu * 2}]
+set cone_centres {}
+dict for {name inst} $cone {
+  lappend cone_centres [centre $inst]
+}
+for {set e 0} {$e < $entries} {incr e} {
+  lappend cone_centres [centre [[driver $entry_free($e)] getInst]] [centre [[driver $free($e)] getInst]]
+}
+set near_cone {}
+foreach inst $spares {
+  lassign [centre $inst] sx sy
+  foreach point $cone_centres {
+    lassign $point cx cy
+    if {hypot($sx - $cx, $sy - $cy) <= $near_radius} {
+      lappend near_cone $inst
+      break
+    }
+  }
+}
+puts "eco patch: [llength $near_cone] spare cells within 20 um of the cone"
+
+# The spare matching pattern nearest the centre of insts. With by_strength, only spares in within
+# count, and the distance is divided by the drive strength in the cell's name (x1, x3), so that the
+# stronger cell wins at up to three times the distance.
+proc nearest_spare {pattern insts {by_strength 0} {within {}}} {
   set x 0
   set y 0
   foreach inst $insts {
@@ -256,9 +282,19 @@ proc nearest_spare {pattern insts} {
     }
     lassign [centre $inst] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set cost $distance
+    if {$by_strength} {
+      if {$inst ni $within} {
+        continue
+      }
+      if {[regexp {x([0-9]+)_} [[$inst getMaster] getName] -> strength] && $strength > 0} {
+        set cost [expr {$distance / double($strength)}]
+      }
+    }
+    if {$best eq "" || $cost < $best_cost} {
       set best $inst
       set best_distance $distance
+      set best_cost $cost
     }
   }
   if {$best eq ""} {
@@ -351,7 +387,10 @@ for {set e 0} {$e < $entries} {incr e} {
       lappend around [$iterm getInst]
     }
   }
-  lassign [nearest_spare {^INVx} $around] inverter inverter_distance
+  # The strongest near inverter, by distance over strength among the spares within 20 um of the
+  # cone. The nearest inverter alone left two INVx1 nets, 12 and 14 um long with three and four
+  # loads, at 78 ps of transition in sign-off against the limit of 70.
+  lassign [nearest_spare {^INVx} $around 1 $near_cone] inverter inverter_distance
   if {$e == 0} {
     set high_net $free_pick(0)
     set old [driver $high_net]
@@ -433,6 +472,16 @@ foreach row $record {
   dict incr clusters $cluster
 }
 puts "eco patch: [llength $record] spares used, by cluster: $clusters"
+set used_near 0
+foreach row $record {
+  if {[lindex $row 2] in $near_cone} {
+    incr used_near
+  }
+}
+puts "eco patch: $used_near of the [llength $record] spares used lie within 20 um of the cone, of [llength $near_cone] there"
+if {2 * [llength $record] > [llength $near_cone]} {
+  fail "the patch takes [llength $record] spares, more than half of the [llength $near_cone] within 20 um of its cone"
+}
 
 # Write the patched layout
 write_db ${stem}.odb
