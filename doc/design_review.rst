@@ -340,8 +340,9 @@ sign-off tool's notes on ``[frozen]`` and ECOs. It found the change itself
 sound: allocation already wins over a free in an entry's state, an entry
 being freed is already no predecessor, and the sequencer copies every field
 that a return needs when its job starts. Its ids S1 to S6 are its own, apart
-from the second reading's S1 to S5 above. Runs that are not made yet are
-marked open.
+from the second reading's S1 to S5 above. The last column names the run
+that covers each finding; those still failing or not yet run are marked
+open.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +366,10 @@ marked open.
        pick and of ``full``, then the pick, ``full`` and ``advance`` as far
        as needed. The base synthesis keeps the nets that it taps, and six
        focus clusters sit at the cone.
-     - open: equivalence of the patched netlist with the synthesized
-       patched RTL, and the count of spares used per cluster
+     - eco-1 (``runs/eco.rst``): ``make equiv-eco`` proves the patched
+       bank equal to the synthesized patched RTL; 28 spares in six clusters,
+       22% of the 126 within 20 um of the cone, a bound that the patch stage
+       checks. Closed.
    * - S2
      - The routed base is filled, so new cells in free sites remove fill,
        which the ``[frozen]`` table's ``base_layers`` and ``placement`` fail.
@@ -374,7 +377,10 @@ marked open.
      - A fallback is a second ECO configuration with ``base_layers`` dropped
        and the removed fill listed under ``except`` with its reason, called
        an all-layer ECO.
-     - open: the ``[frozen]`` check of the released configuration
+     - eco-1: no fill is removed and ``amo_bank_eco``'s ``frozen`` check
+       passes (placement and base layers). The fallback is not made; it
+       stays the next step if the transition miss below needs new cells.
+       Open until the released configuration passes.
    * - S3
      - The plan named a path from the return handshake into allocation that
        does not exist: ``free`` is decoded from registers only, and
@@ -384,8 +390,10 @@ marked open.
      - serious
      - ``free`` stays register-decoded (the RTL patch reads only
        ``entry_free`` and ``free``), and those endpoints are named.
-     - open: the flow's routed timing of the patched bank at those
-       endpoints, and sign-off's gating and setup slack
+     - eco-1: the routed timing lists them (key gate enables +44.4 ps,
+       loads of ``advance`` +66.2 ps at SS); sign-off's slack check of the
+       patched bank passes. Its transition check fails at one entry's
+       inverter (77.6 ps against 70), open in ``signoff/pending``.
    * - S4
      - The router moves neighbours and clock trunks even with fixed wires and
        ``dont_touch``, and ``[frozen]`` compares clock cells, places and
@@ -396,14 +404,20 @@ marked open.
        nets held as special wires; the patched bank's views are compared arc
        by arc with the base's, and flat timing runs before the top's ECO
        sign-off.
-     - open: that comparison and flat timing on the patched layout
+     - eco-1: the views move by at most 0.63 ps, the clock-tree arcs by
+       0.16 ps; a DEF round trip that had moved the latency 5.5 ps was
+       replaced. Flat timing on the patched layout: flat-eco-1
+       (``runs/flat_timing.rst``). The top's ECO sign-off is not run yet.
    * - S5
      - Two more configurations and a new workload at two sizes would push
        the landing checks past their aim of 20 minutes.
      - serious
      - CI runs the ECO's bench and ``workload_refill`` at 14 entries only;
        ``make signoff`` runs 8 and 14 and the routed netlists.
-     - open: CI time recorded at the landing that adds them
+     - CI runs ``eco-bench`` (``workload_refill`` and the hold-back case at
+       14 entries) in a function lane beside the flow lane; time recorded
+       in ``runs/runs.rst`` under Landing checks. ``make signoff`` runs 8 and
+       14 entries and the routed netlists.
    * - S6
      - The base's refill parks reach 10 cycles because a new word reaches
        the lookup 1 to 4 cycles early while the return crossbar holds a
@@ -413,7 +427,10 @@ marked open.
      - A directed case holds a bank's return back for the longest time that
        the crossbar allows while new words meet a full table, at the bar of
        9 cycles, listed as a miss if it fails.
-     - open: that case in the ECO's testbench
+     - ``entry_reuse`` in the ECO's bench holds a return back for 9 cycles
+       while new words wait at a full table: it parks 11 cycles on the
+       patched RTL (12 on the base), and ``workload_refill`` 10 (11), both
+       over 9. Listed misses in ``signoff/pending``; open.
 
 The message and pipeline models are described in the Salinas-AMO protocol
 models.

@@ -5,8 +5,8 @@ eco-1 is the ordering table's reuse of an entry that the replay sequencer frees 
 (``eco/rtl.patch``), made from spare cells on the routed bank of base-3 by ``make eco-bank`` and
 ``make eco-top`` (``scripts/eco.mk``). base-3 is the base of release 1.2 with the ECO's tap nets
 held under ``dont_touch`` in the layout (commit ``ea12109``); its figures are in
-``runs/spares.rst``. The figures below are from the working build of commits ``eaa7bf6`` to
-``cb67680``.
+``runs/spares.rst``. The figures below are from the working build of commit ``b67ba73``, whose
+patch stage is the one in make.
 
 Patch
 -----

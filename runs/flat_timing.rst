@@ -79,3 +79,25 @@ shift, FF    +1658 ps   +10.1 ps  +9429, +88.4     +9448, +39.9      74.0 - 301.
 
 At SS ``clk`` now reaches its registers from 370.0 ps (``u_bank5``) to 485.7 ps (the top's page
 table). flat-4 gave the same ``func`` figures.
+
+flat-base-3
+-----------
+
+``make flat-timing`` on base-3 (release 1.2's base with spare cells): the top's and the bank's
+parasitics and netlists from their whole sign-off runs of base-3 (copies of their output folders,
+since the runs after them write the same layouts' results into the same folders). Every loaded net
+was annotated, and each session took 8 to 9 minutes.
+
+============ ========== ========= ================ ================= ============== ====== ======
+Mode, corner Setup      Hold      Into a bank,     Out of a bank,    Insertion      Skew   Path
+                                  setup and hold   setup and hold    (ps)           (ps)   skew
+============ ========== ========= ================ ================= ============== ====== ======
+func, SS     +30.7 ps   +29.9 ps  +77.2, +177.7    +146.0, +81.7     up to 485.1    111.4  181.6
+func, FF     +302.0 ps  +10.4 ps  +607.9, +84.1    +677.7, +39.0     up to 307.8    75.5   107.9
+shift, SS    +1373 ps   +29.9 ps  +8827, +177.7    +8896, +81.7      up to 485.1    111.4  181.6
+shift, FF    +1629 ps   +10.4 ps  +9358, +84.1     +9428, +39.0      up to 307.8    75.5   107.9
+============ ========== ========= ================ ================= ============== ====== ======
+
+The earliest insertion read 0.0 ps, from the spare flops, whose clock pins are tied; the
+insertion measure now leaves ``spare_*`` out (the skew figure already counted only clocked
+registers). That change has not been run yet.

@@ -71,6 +71,10 @@ base-1      ``amo_bank``          routed    +23.2     0          +10.3          
 base-1      ``salinas_amo``       routed    +44.2     0          +11.1                                          spares.rst
 base-2      ``amo_bank``          sign-off  +64.2     0          +10.6               0     5,788.6              spares.rst
 eco-route-1 ``amo_bank``          routed                                  0         0                          eco_route.rst
+base-3      ``amo_bank``          sign-off  +30.7     0          +10.4               0     5,837.8              spares.rst
+base-3      ``salinas_amo``       sign-off  +91.8     0          +12.6               0     10,418.1             spares.rst
+flat-base-3 both, flat            flat      +30.7     0          +10.4                                          flat_timing.rst
+eco-1       ``amo_bank``          routed    +30.0     0          +10.4               0                          eco.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
@@ -121,3 +125,26 @@ changed. The top's worst setup slack moved from -68.6 ps to +14.9 ps and the ban
 to +51.6 ps, so the register-block counters and the largest park latency, which were place-2's
 worst top paths, needed no RTL change. The layout tool's placement and repairs depend on the thread
 count, so every later run uses 8 and the count is part of each layout stage's stamp.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of commit ``b67ba73`` with an empty home, on this machine while the
+top's whole sign-off and a flat timing run went on beside it: 12 passed, 0 failed, both lanes in
+1,524 s (25 min 24 s) against the aim of 20 minutes; the last landing, with one lane, took 1,639 s
+in the same CI. The flow lane sets the time (bank views 802 s, under the load); the function lane,
+now with ``eco-bench`` (43 s), ended after 1,019 s. Each step's time::
+
+    [function] ci: model passed in 1 s
+    [flow] ci: flow-bank passed in 199 s
+    [flow] ci: equivalence-bank passed in 8 s
+    [flow] ci: early-bank passed in 149 s
+    [function] ci: function-top passed in 779 s
+    [function] ci: function-bank passed in 184 s
+    [function] ci: workload-entries passed in 12 s
+    [function] ci: eco-bench passed in 43 s
+    [flow] ci: bank-views passed in 802 s
+    [flow] ci: synth-top passed in 34 s
+    [flow] ci: early-top passed in 68 s
+    [flow] ci: flow-top passed in 263 s
+

@@ -86,7 +86,7 @@ later commits change the ECO, checks and documents, not the base's layout):
 =============================== ======================== ========================
 Figure (sign-off)               ``amo_bank``             ``salinas_amo``
 =============================== ======================== ========================
-Verdict                         SIGNOFF PASS (29 passed) see below
+Verdict                         SIGNOFF PASS (29 passed) SIGNOFF PASS (30 passed)
 Setup at SS, hold at FF         +30.7 ps, +10.4 ps       +91.8 ps, +12.6 ps
 Worst data transition at SS     58.4 ps                  61.8 ps (limit 63.2 ps)
 Clock transition at TT          20.5 ps                  22.7 ps
@@ -97,9 +97,11 @@ Cell area                       5,837.8 um2              10,418.1 um2
 Synthesized cells               23,590                   26,489
 =============================== ======================== ========================
 
-The top's run passed every check but ``levels``, which read the bank's report of an earlier run of
-the same bank that had failed only ``record`` (the recorded setup slack was base-2's). With the
-record renewed (``--only slack,record --record``) the bank's whole run passed, and the top's whole
-run was made again (below). The top's worst data transition, 69.2 ps in release 1.1 at a spine
+The top's first run (with ``--record``) passed every check but ``levels``, which read the bank's
+report of an earlier run of the same bank that had failed only ``record`` (the recorded setup slack
+was base-2's). With the record renewed (``--only slack,record --record``) the bank's whole run
+passed (``SIGNOFF PASS amo_bank: 29 passed``), and the top's whole run made again on it passed too::
+
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults The top's worst data transition, 69.2 ps in release 1.1 at a spine
 repeater's input, is now 61.8 ps at a bank input pin: the spine's repeaters stay where placement
 put them.

@@ -361,8 +361,16 @@ foreach {label from to} [list bank_in $top_registers $bank_registers bank_out $b
   }
 }
 
-# Measure clock insertion at every register and memory clock pin
+# Measure clock insertion at every register and memory clock pin. Spare flops, whose clock pins are
+# tied, are left out: with them the earliest insertion read 0.0 ps.
 set clock_pins [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $memories -filter "is_clock == 1"]]
+set kept_pins {}
+foreach pin $clock_pins {
+  if {![string match *spare_* [get_full_name $pin]]} {
+    lappend kept_pins $pin
+  }
+}
+set clock_pins $kept_pins
 set earliest {}
 set latest {}
 set unclocked 0
