@@ -117,7 +117,7 @@ electrical,frozen,slack``) passes ``frozen`` and ``slack`` and fails the data tr
 10 pins over 70 ps, the worst 77.6 ps at the four loads of ``entry_takeable[8]``, which an INVx1
 drives from 6.8 um, and 70.2 ps at entry 10's. Each new net has three or four loads spread over
 the cone's OR chains, and the pool's NOR2 and inverters are x1 but for a few INVx3. The inverter
-choice was tried four ways, each patched, routed and checked by sign-off in the same way:
+choice was tried five ways, each patched and routed, and checked by sign-off where its setup held:
 
 ================================================ ============== ===============================
 Inverter choice                                  Routed setup   Transition at SS (sign-off)
@@ -126,15 +126,20 @@ nearest inverter                                 +29.3 ps       78.1 ps, entries
 strongest near (distance over strength)          +30.0 ps       77.6 ps, entry 8 (70.2 ps, 10)
 high pins in pairs, an inverter a pair           -4.9 ps        not run
 pairs only for four loads and an INVx1 over 5 um +23.3 ps       78.5 ps, entries 0, 11 and 12
+inverter beside the NOR2, buffer near the pins   -20.2 ps       not run
 ================================================ ============== ===============================
 
 Pairs for every entry put the NOR2 of the lowest entries in front of two inverters apart, and
-lost 35 ps on the chain from ``free`` through the pick of entry 13. A placement estimate of the
+lost 35 ps on the chain from ``free`` through the pick of entry 13. A third cell per entry (an
+inverter beside the NOR2 and the strongest near buffer within 20 um of the cone driving the pins,
+41 spares, the last entry without a buffer left) lost 50 ps on the same chain, and the key gate
+enables went to -5.8 ps; only with ``full`` and the picks rebuilt as a balanced tree could that
+stage fit. A placement estimate of the
 transition, tried as a guide to where pairs are needed, read the routed figure 1.2 times too low
 at some pins and 1.3 times too high at others, and with pairs for 11 of the 14 entries its own
 worst figure rose from 85 to 108 ps, so it was not kept. The make flow keeps the second
-choice. The item is open in ``signoff/pending``; the next attempt is a three-cell stage per entry
-(NOR2, an inverter beside it, a BUFx4 near the loads), or the all-layer fallback of the plan.
+choice. The item is open in ``signoff/pending``; the next attempt is the buffered stage together
+with a balanced tree for ``full`` and the last picks, or the all-layer fallback of the plan.
 
 Workloads
 ---------

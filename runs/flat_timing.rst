@@ -101,3 +101,25 @@ shift, FF    +1629 ps   +10.4 ps  +9358, +84.1     +9428, +39.0      up to 307.8
 The earliest insertion read 0.0 ps, from the spare flops, whose clock pins are tied; the
 insertion measure now leaves ``spare_*`` out (the skew figure already counted only clocked
 registers). That change has not been run yet.
+
+flat-eco-1
+----------
+
+``make flat-timing`` on the patched layout before the top's ECO sign-off: the base's top (from its
+base-3 sign-off run) with the patched bank of eco-1, whose netlist and parasitics come from
+``signoff run signoff/amo_bank_eco.toml --only electrical,frozen,slack``. Every loaded net was
+annotated.
+
+============ ========== ========= ================ ================= ============== ====== ======
+Mode, corner Setup      Hold      Into a bank,     Out of a bank,    Insertion      Skew   Path
+                                  setup and hold   setup and hold    (ps)           (ps)   skew
+============ ========== ========= ================ ================= ============== ====== ======
+func, SS     +30.0 ps   +29.9 ps  +77.4, +177.6    +146.0, +81.6     up to 485.1    111.4  181.6
+func, FF     +302.0 ps  +10.4 ps  +608.0, +84.1    +677.7, +38.9     up to 307.8    75.5   107.9
+shift, FF    +1629 ps   +10.4 ps  +9358, +84.1     +9428, +38.9      up to 307.8    75.5   107.9
+============ ========== ========= ================ ================= ============== ====== ======
+
+Against flat-base-3 the patch moves flat setup at SS by -0.7 ps (the bank's own worst path) and
+every other figure by at most 0.2 ps; flat hold (+10.4 ps at FF) and the skew's margin to its
+bound of 125 ps (13.6 ps at SS) do not move. The shift session at SS of this run stopped in its skew step, because the flat
+timing script was edited while the run went on; it was run again on its own (below).

@@ -102,6 +102,7 @@ report of an earlier run of the same bank that had failed only ``record`` (the r
 was base-2's). With the record renewed (``--only slack,record --record``) the bank's whole run
 passed (``SIGNOFF PASS amo_bank: 29 passed``), and the top's whole run made again on it passed too::
 
-    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults The top's worst data transition, 69.2 ps in release 1.1 at a spine
-repeater's input, is now 61.8 ps at a bank input pin: the spine's repeaters stay where placement
-put them.
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's worst data transition, 69.2 ps in release 1.1 at a spine repeater's input, is now
+61.8 ps at a bank input pin: the spine's repeaters stay where placement put them.
