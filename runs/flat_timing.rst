@@ -100,7 +100,8 @@ shift, FF    +1629 ps   +10.4 ps  +9358, +84.1     +9428, +39.0      up to 307.8
 
 The earliest insertion read 0.0 ps, from the spare flops, whose clock pins are tied; the
 insertion measure now leaves ``spare_*`` out (the skew figure already counted only clocked
-registers). That change has not been run yet.
+registers). The shift session at SS of flat-eco-1, run again after the change, reads an earliest
+insertion of 100.4 ps.
 
 flat-eco-1
 ----------
@@ -116,10 +117,12 @@ Mode, corner Setup      Hold      Into a bank,     Out of a bank,    Insertion  
 ============ ========== ========= ================ ================= ============== ====== ======
 func, SS     +30.0 ps   +29.9 ps  +77.4, +177.6    +146.0, +81.6     up to 485.1    111.4  181.6
 func, FF     +302.0 ps  +10.4 ps  +608.0, +84.1    +677.7, +38.9     up to 307.8    75.5   107.9
+shift, SS    +1373 ps   +29.9 ps  +8827, +177.6    +8896, +81.6      100.4 - 485.1  111.4  181.6
 shift, FF    +1629 ps   +10.4 ps  +9358, +84.1     +9428, +38.9      up to 307.8    75.5   107.9
 ============ ========== ========= ================ ================= ============== ====== ======
 
 Against flat-base-3 the patch moves flat setup at SS by -0.7 ps (the bank's own worst path) and
 every other figure by at most 0.2 ps; flat hold (+10.4 ps at FF) and the skew's margin to its
 bound of 125 ps (13.6 ps at SS) do not move. The shift session at SS of this run stopped in its skew step, because the flat
-timing script was edited while the run went on; it was run again on its own (below).
+timing script was edited while the run went on; it was run again on its own with the edited script
+(``FLAT_MODES=shift FLAT_CORNERS=slow``), which passed, and its row is that run's.
