@@ -154,3 +154,16 @@ bank's return back for up to 7 cycles (9 with both reject registers), and the re
 14. ``make eco-workload-routed`` (the top's routed netlist with the patched routed bank in every bank
 macro) gives 2.000, 2.000 and 6 for ``workload``, 7 for ``workload_full`` and 10 for
 ``workload_refill``.
+
+The top's ECO sign-off
+----------------------
+
+``signoff run signoff/salinas_amo_eco.toml`` on the base's top with the patched bank (GDS merged by
+``make eco-top``, the bank's views of eco-1) ended ``SIGNOFF FAIL``: 27 checks passed (among them
+slack, electrical, DRC, LVS, IR, gate simulation, bench, coverage and mutants), ``levels`` stayed
+open because no whole run of the patched bank has judged its current GDS, the park goals failed as
+listed, and ``frozen`` stopped with "frozen.start is the final layout itself". The top's DEF is the
+base's by construction, and the check refuses a final layout equal to its start, so the goals on
+cells added, removed, resized and moved have no figure. Both are listed in ``signoff/pending``,
+the second as a limit of the tool. The configuration now names the ECO's copy of the DEF; a run
+with ``--only frozen`` gave the same stop.

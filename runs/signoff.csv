@@ -59,3 +59,31 @@ salinas_amo,setup_slack_ns,0.091837
 salinas_amo,synth_cells,26489
 salinas_amo,timed_endpoints,35566
 salinas_amo,wire_length_um,1.19764e+06
+salinas_amo_eco,bench_bank0_take_share,0.126
+salinas_amo_eco,bench_bank1_take_share,0.126
+salinas_amo_eco,bench_bank2_take_share,0.125
+salinas_amo_eco,bench_bank3_take_share,0.125
+salinas_amo_eco,bench_bank4_take_share,0.124
+salinas_amo_eco,bench_bank5_take_share,0.123
+salinas_amo_eco,bench_bank6_take_share,0.124
+salinas_amo_eco,bench_bank7_take_share,0.126
+salinas_amo_eco,bench_cycles,5830
+salinas_amo_eco,bench_full_window_share_min,0.972
+salinas_amo_eco,bench_hold_back_park_cycles_max,11
+salinas_amo_eco,bench_live_words_max,14
+salinas_amo_eco,bench_park_cycles_max,6
+salinas_amo_eco,bench_return_per_cycle,2
+salinas_amo_eco,bench_take_per_cycle,2
+salinas_amo_eco,cell_area_um2,10418.1
+salinas_amo_eco,core_area_um2,141905
+salinas_amo_eco,die_area_um2,142430
+salinas_amo_eco,excepted_endpoints,4608
+salinas_amo_eco,exceptions,12
+salinas_amo_eco,hold_slack_ns,0.012551
+salinas_amo_eco,max_delays_ns,11.25
+salinas_amo_eco,period_ns,1.25
+salinas_amo_eco,power_mw,14.8023
+salinas_amo_eco,setup_slack_ns,0.091837
+salinas_amo_eco,synth_cells,26489
+salinas_amo_eco,timed_endpoints,35566
+salinas_amo_eco,wire_length_um,1.19764e+06

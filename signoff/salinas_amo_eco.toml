@@ -17,11 +17,12 @@ max_fanout = 32
 
 [files]
 synth = "build/salinas_amo/synth/salinas_amo.v"
-def = "build/salinas_amo/results/asap7/salinas_amo/base/6_final.def"
+def = "build/salinas_amo/results/asap7/salinas_amo/eco/6_final.def"
 gds = "build/salinas_amo/results/asap7/salinas_amo/eco/6_final.gds"
 
-# The top is frozen whole: only the bank macro inside it changes, by its metal-only ECO, and the GDS
-# is the base's DEF merged again with the patched bank's GDS
+# The top is frozen whole: only the bank macro inside it changes, by its metal-only ECO. make eco-top
+# copies the base's DEF into the ECO's results and merges it again with the patched bank's GDS; the
+# frozen check refuses the start layout itself as the final one.
 [frozen]
 start = "build/salinas_amo/results/asap7/salinas_amo/base/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
