@@ -264,10 +264,8 @@ foreach inst $spares {
 }
 puts "eco patch: [llength $near_cone] spare cells within 20 um of the cone"
 
-# The spare matching pattern nearest the centre of insts. With by_strength, only spares in within
-# count, and the distance is divided by the drive strength in the cell's name (x1, x3), so that the
-# stronger cell wins at up to three times the distance.
-proc nearest_spare {pattern insts {by_strength 0} {within {}}} {
+# Take the free spare matching pattern nearest the centre of insts
+proc nearest_spare {pattern insts} {
   set x 0
   set y 0
   foreach inst $insts {
@@ -282,19 +280,9 @@ proc nearest_spare {pattern insts {by_strength 0} {within {}}} {
     }
     lassign [centre $inst] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    set cost $distance
-    if {$by_strength} {
-      if {$inst ni $within} {
-        continue
-      }
-      if {[regexp {x([0-9]+)_} [[$inst getMaster] getName] -> strength] && $strength > 0} {
-        set cost [expr {$distance / double($strength)}]
-      }
-    }
-    if {$best eq "" || $cost < $best_cost} {
+    if {$best eq "" || $distance < $best_distance} {
       set best $inst
       set best_distance $distance
-      set best_cost $cost
     }
   }
   if {$best eq ""} {
@@ -349,22 +337,162 @@ proc pin {inst name} {
   return $iterm
 }
 
-# Build each entry's takeable bit from a NOR2 and an inverter
-set record {}
+# Sort each entry's cut pins by level
 for {set e 0} {$e < $entries} {incr e} {
-  set highs {}
-  set lows {}
+  set highs($e) {}
+  set lows($e) {}
   foreach cut $cuts($e) {
     lassign $cut iterm level
-    lappend [expr {$level eq "high" ? "highs" : "lows"}] $iterm
+    lappend [expr {$level eq "high" ? "highs" : "lows"}]($e) $iterm
   }
   if {$e > 0 && ![llength $cuts($e)]} {
     fail "no pin of the cone reads entry_free\[$e\]"
   }
+}
 
-  # Take the NOR2 nearest its drivers and loads
-  set around [list [[driver $entry_free($e)] getInst] [[driver $free($e)] getInst]]
-  foreach iterm [concat $highs $lows] {
+proc pin_capacitance {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set lib_pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
+  if {$lib_pin eq ""} {
+    fail "no Liberty pin for [pin_name $iterm]"
+  }
+  return [get_property $lib_pin capacitance]
+}
+
+proc distance_um {inst x y} {
+  lassign [centre $inst] cx cy
+  expr {(abs($cx - $x) + abs($cy - $y)) / 2.0 / $::dbu}
+}
+
+# Estimate an inverter's transition at the loads from the slow corner's rise table: 11 ps a fF for
+# an INVx1, divided by the strength, 1.25 times that at regular threshold, on the pins' capacitance
+# plus 0.2 fF a um of the distance to the loads' centre and of their spread. On eco-1's routed
+# nets this read the transition within 12 ps, and high where it missed.
+proc transition_estimate {inst load} {
+  lassign $load capacitance x y spread
+  set name [[$inst getMaster] getName]
+  if {![regexp {x([0-9]+)_ASAP7_75t_([A-Z]+)$} $name -> strength threshold]} {
+    fail "no strength in $name"
+  }
+  set slope [expr {11.1 / $strength * ($threshold eq "R" ? 1.25 : 1.0)}]
+  expr {6.0 + $slope * ($capacitance + 0.2 * ([distance_um $inst $x $y] + $spread))}
+}
+
+# Measure a group of pins: capacitance, centre and spread
+proc load_of {pins} {
+  set capacitance 0.0
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    set capacitance [expr {$capacitance + [pin_capacitance $iterm]}]
+    lassign [centre [$iterm getInst]] cx cy
+    lappend xs $cx
+    lappend ys $cy
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 2.0 / $::dbu}]
+  list $capacitance $x $y $spread
+}
+
+# Choose an inverter for a group of pins
+# Candidates lie on the way from the entry's free driver to the pins, within a detour of 12 um, since
+# the NOR2 that sits by the inverter lengthens free, a net of 13 to 17 loads. The nearest candidate
+# whose estimate stays within 55 ps wins, else the one with the lowest estimate.
+set transition_target 55.0
+set detour_um 12.0
+proc choose_inverter {e load} {
+  lassign $load capacitance x y
+  set source [[driver $::free($e)] getInst]
+  set direct [distance_um $source $x $y]
+  lassign [centre $source] sx sy
+  set best ""
+  foreach inst $::spares {
+    if {![regexp {^INVx} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set distance [distance_um $inst $x $y]
+    if {[distance_um $inst $sx $sy] + $distance - $direct > $::detour_um} {
+      continue
+    }
+    set estimate [transition_estimate $inst $load]
+    set within [expr {$estimate <= $::transition_target}]
+    if {$best eq "" || ($within && (!$best_within || $distance < $best_distance)) || \
+        (!$within && !$best_within && $estimate < $best_estimate)} {
+      set best $inst
+      set best_distance $distance
+      set best_estimate $estimate
+      set best_within $within
+    }
+  }
+  if {$best eq ""} {
+    fail "no free inverter on the way to entry $e's pins"
+  }
+  list $best $best_distance $best_estimate $best_within
+}
+
+proc take_spare {inst} {
+  set index [lsearch -exact $::spares $inst]
+  set ::spares [lreplace $::spares $index $index]
+}
+
+# Split pins in two halves along their longer extent
+proc split_pins {pins} {
+  set rows {}
+  foreach iterm $pins {
+    lappend rows [list $iterm {*}[centre [$iterm getInst]]]
+  }
+  set xs [lmap row $rows { lindex $row 1 }]
+  set ys [lmap row $rows { lindex $row 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap row [lsort -real -index $axis $rows] { lindex $row 0 }]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+# Choose the inverters, lowest entry first
+# The lower an entry, the longer its path through the pick's chain of ORs, so lower entries take the
+# nearer inverters. Where no inverter on the way keeps an entry's pins within the estimate, the pins
+# are split between two inverters. The nearest inverter alone, and the strongest by distance over
+# strength, each left an x1 inverter 7 to 16 um from four loads at 70 to 78 ps in sign-off against
+# the limit of 70, and one far INVx3 for an entry stretched its free net over 70 ps.
+for {set e 0} {$e < $entries} {incr e} {
+  set pins $highs($e)
+  if {$e == 0} {
+    lappend pins {*}[loads $free_pick(0)]
+  }
+  set groups($e) {}
+  if {![llength $pins]} {
+    continue
+  }
+  lassign [choose_inverter $e [load_of $pins]] inverter distance estimate within
+  if {$within || $e == 0 || [llength $highs($e)] < 2} {
+    take_spare $inverter
+    set groups($e) [list [list $highs($e) $inverter $distance $estimate [lindex [load_of $pins] 0]]]
+  } else {
+    foreach half [split_pins $highs($e)] {
+      set load [load_of $half]
+      lassign [choose_inverter $e $load] inverter distance estimate within
+      take_spare $inverter
+      lappend groups($e) [list $half $inverter $distance $estimate [lindex $load 0]]
+    }
+  }
+  foreach group $groups($e) {
+    lassign $group half inverter distance estimate capacitance
+    puts [format "eco patch: entry %d, %d pins of %.2f fF high on %s (%s) %.1f um away, estimate %.1f ps" $e \
+      [llength $half] $capacitance [$inverter getName] [[$inverter getMaster] getName] $distance $estimate]
+  }
+}
+
+# Build each entry's takeable bit from a NOR2 and its inverters
+set record {}
+for {set e 0} {$e < $entries} {incr e} {
+
+  # Take the NOR2 nearest its inverters
+  set around [lmap group $groups($e) { lindex $group 1 }]
+  foreach iterm $lows($e) {
     lappend around [$iterm getInst]
   }
   lassign [nearest_spare {^NOR2x} $around] nor nor_distance
@@ -372,40 +500,35 @@ for {set e 0} {$e < $entries} {incr e} {
   reconnect [pin $nor A] $free($e)
   reconnect [pin $nor B] $entry_free($e)
   reconnect [pin $nor Y] $low_net
-  foreach iterm $lows {
+  foreach iterm $lows($e) {
     reconnect $iterm $low_net
   }
   lappend record [list $e NOR2 $nor $nor_distance "A=[$free($e) getName] B=[$entry_free($e) getName] Y=[$low_net getName]"]
 
   # Drive the high pins, and free_pick[0] for entry 0
-  set around [list $nor]
-  foreach iterm $highs {
-    lappend around [$iterm getInst]
-  }
-  if {$e == 0} {
-    foreach iterm [loads $free_pick(0)] {
-      lappend around [$iterm getInst]
+  set copy 0
+  foreach group $groups($e) {
+    lassign $group half inverter inverter_distance
+    if {$e == 0} {
+      set high_net $free_pick(0)
+      set old [driver $high_net]
+      reconnect $old NULL
+      puts "eco patch: free_pick\[0\] taken off [pin_name $old]"
+    } elseif {$copy == 0} {
+      set high_net [new_net [bit u_order_table.entry_takeable $e]]
+    } else {
+      set high_net [new_net [bit u_order_table.entry_takeable_copy $e]]
     }
+    incr copy
+    reconnect [pin $inverter A] $low_net
+    reconnect [pin $inverter Y] $high_net
+    foreach iterm $half {
+      reconnect $iterm $high_net
+    }
+    lappend record [list $e INV $inverter $inverter_distance "A=[$low_net getName] Y=[$high_net getName]"]
   }
-  # The strongest near inverter, by distance over strength among the spares within 20 um of the
-  # cone. The nearest inverter alone left two INVx1 nets, 12 and 14 um long with three and four
-  # loads, at 78 ps of transition in sign-off against the limit of 70.
-  lassign [nearest_spare {^INVx} $around 1 $near_cone] inverter inverter_distance
-  if {$e == 0} {
-    set high_net $free_pick(0)
-    set old [driver $high_net]
-    reconnect $old NULL
-    puts "eco patch: free_pick\[0\] taken off [pin_name $old]"
-  } else {
-    set high_net [new_net [bit u_order_table.entry_takeable $e]]
-  }
-  reconnect [pin $inverter A] $low_net
-  reconnect [pin $inverter Y] $high_net
-  foreach iterm $highs {
-    reconnect $iterm $high_net
-  }
-  lappend record [list $e INV $inverter $inverter_distance "A=[$low_net getName] Y=[$high_net getName]"]
-  puts "eco patch: entry $e on [$nor getName] and [$inverter getName], [llength $highs] pins high and [llength $lows] low"
+  set names [lmap group $groups($e) { [lindex $group 1] getName }]
+  puts "eco patch: entry $e on [$nor getName] and [join $names {, }], [llength $highs($e)] pins high and [llength $lows($e)] low"
 }
 
 # Check the patched cones
@@ -413,6 +536,7 @@ set starts [dict create]
 for {set e 0} {$e < $entries} {incr e} {
   dict set starts [bit u_order_table.entry_takeable_n $e] 1
   dict set starts [bit u_order_table.entry_takeable $e] 1
+  dict set starts [bit u_order_table.entry_takeable_copy $e] 1
 }
 dict set starts [$free_pick(0) getName] 1
 set seen [dict create]
