@@ -366,9 +366,9 @@ open.
        pick and of ``full``, then the pick, ``full`` and ``advance`` as far
        as needed. The base synthesis keeps the nets that it taps, and six
        focus clusters sit at the cone.
-     - eco-1 (``runs/eco.rst``): ``make equiv-eco`` proves the patched
-       bank equal to the synthesized patched RTL; 28 spares in six clusters,
-       22% of the 126 within 20 um of the cone, a bound that the patch stage
+     - eco-2 (``runs/eco.rst``): ``make equiv-eco`` proves the patched
+       bank equal to the synthesized patched RTL; 33 spares in six clusters,
+       26% of the 126 within 20 um of the cone, a bound that the patch stage
        checks. Closed.
    * - S2
      - The routed base is filled, so new cells in free sites remove fill,
@@ -377,10 +377,10 @@ open.
      - A fallback is a second ECO configuration with ``base_layers`` dropped
        and the removed fill listed under ``except`` with its reason, called
        an all-layer ECO.
-     - eco-1: no fill is removed and ``amo_bank_eco``'s ``frozen`` check
-       passes (placement and base layers). The fallback is not made; it
-       stays the next step if the transition miss below needs new cells.
-       Open until the released configuration passes.
+     - eco-2: no fill is removed and ``amo_bank_eco``'s ``frozen`` check
+       passes (placement and base layers). The spares close every layout
+       check, so the fallback is not made. Open until the released
+       configuration passes.
    * - S3
      - The plan named a path from the return handshake into allocation that
        does not exist: ``free`` is decoded from registers only, and
@@ -390,10 +390,10 @@ open.
      - serious
      - ``free`` stays register-decoded (the RTL patch reads only
        ``entry_free`` and ``free``), and those endpoints are named.
-     - eco-1: the routed timing lists them (key gate enables +44.4 ps,
-       loads of ``advance`` +66.2 ps at SS); sign-off's slack check of the
-       patched bank passes. Its transition check fails at one entry's
-       inverter (77.6 ps against 70), open in ``signoff/pending``.
+     - eco-2: the routed timing lists them (key gate enables +56.8 ps,
+       loads of ``advance`` +65.8 ps at SS); sign-off's slack and
+       electrical checks of the patched bank pass (worst data transition
+       62.6 ps; eco-1 had failed it at 77.6 ps). Closed.
    * - S4
      - The router moves neighbours and clock trunks even with fixed wires and
        ``dont_touch``, and ``[frozen]`` compares clock cells, places and
@@ -404,10 +404,11 @@ open.
        nets held as special wires; the patched bank's views are compared arc
        by arc with the base's, and flat timing runs before the top's ECO
        sign-off.
-     - eco-1: the views move by at most 0.63 ps, the clock-tree arcs by
-       0.16 ps; a DEF round trip that had moved the latency 5.5 ps was
+     - eco-2: the views move by at most 0.70 ps, the clock-tree arcs by
+       0.15 ps; a DEF round trip that had moved the latency 5.5 ps was
        replaced. Flat timing on the patched layout: flat-eco-1
-       (``runs/flat_timing.rst``). The top's ECO sign-off is not run yet.
+       (``runs/flat_timing.rst``), run again on eco-2 by ``make signoff``
+       before the top's ECO sign-off.
    * - S5
      - Two more configurations and a new workload at two sizes would push
        the landing checks past their aim of 20 minutes.

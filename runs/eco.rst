@@ -1,41 +1,52 @@
 The first metal-only ECO
 ========================
 
-eco-1 is the ordering table's reuse of an entry that the replay sequencer frees in the same cycle
+The ECO is the ordering table's reuse of an entry that the replay sequencer frees in the same cycle
 (``eco/rtl.patch``), made from spare cells on the routed bank of base-3 by ``make eco-bank`` and
 ``make eco-top`` (``scripts/eco.mk``). base-3 is the base of release 1.2 with the ECO's tap nets
 held under ``dont_touch`` in the layout (commit ``ea12109``); its figures are in
-``runs/spares.rst``. The figures below are from the working build of commit ``b67ba73``, whose
-patch stage is the one in make.
+``runs/spares.rst``. Two patches were routed and judged. eco-1 (commit ``b67ba73``) missed the data
+transition limit at one entry. eco-2 (commit ``f09d3ea``) closes it, and the figures below are
+from the working build of that commit.
 
 Patch
 -----
 
 ``flow/amo_bank/eco_patch.tcl`` reads the base's final database, traces the cones of
 ``free_pick[13:1]`` and ``full`` back to ``entry_free`` (36 gates, 48 pins that read
-``entry_free``), and for each entry takes the nearest free NOR2 spare for ``free | entry_free``
-(low) and a free inverter for its complement (high). The cone's pins move onto these nets;
-``free_pick[0]`` is driven by entry 0's inverter. The inverter is the strongest near one by distance
-over drive strength among the spares within 20 um of the cone, so an INVx3 wins at up to three
-times an INVx1's distance. No instance is added, and the patched cones read the new nets alone. 28
-spares are used, and 62 nets changed:
+``entry_free``), and builds each entry's takeable bit, ``free | entry_free``, from a NOR2 spare and
+one or two inverter spares. The cone's pins move onto the new nets, and ``free_pick[0]`` is driven
+by entry 0's inverter. No instance is added, and the patched cones read the new nets alone.
 
-======== =========================== ================================================
-Cluster  Spares used                 Kind
-======== =========================== ================================================
-f34      9: 4 NOR2, 4 INVx1, 1 INVx3 low threshold focus cluster
-f32      9: 4 NOR2, 4 INVx1, 1 INVx3 low threshold focus cluster
-f33      5: 4 NOR2, 1 INVx3          low threshold focus cluster
-f35      1: INVx3                    low threshold focus cluster
-g10      3: NOR2, INVx1, INVx3       grid cluster
-g05      1: NOR2                     grid cluster
-======== =========================== ================================================
+The inverters are chosen first, lowest entry first, since the lower an entry the longer its path
+through the pick's chain of ORs. Each entry takes the nearest inverter whose estimated transition
+at its pins stays within 55 ps. The estimate takes the slow corner's rise slope of the inverter
+(11 ps a fF for an INVx1, divided by its strength, 1.25 times that at regular threshold) on the pins'
+capacitance and 0.2 fF a um of the distance from the inverter to the pins' centre and of their
+spread. Candidates must lie on the way from the entry's ``free`` driver to its pins, within a
+detour of 12 um, because the NOR2 sits by its inverter and lengthens ``free``, a net of 13 to 17
+loads. Where no candidate meets the estimate, the pins are split between two inverters along their
+longer extent. The NOR2 is the free one nearest its inverters.
 
-Each spare lies 0.1 to 18.2 um from the centre of the pins that it serves (``6_1_patched_spares.txt`` in the ECO's
-results). 126 spares lie within 20 um of a gate of the cone or a driver of ``entry_free`` or
-``free``; the patch takes 28 of them (22%), against the plan's bound of half, which the stage now
-checks. The balanced rebuild of ``full`` and the last picks that a trial on base-2's placed bank had
-needed (+0.1 ps there) was not needed on base-3.
+The loads of every entry lie within 8 um of each other beside cluster f34, whose five inverters
+serve entries 0 to 4. Entries 5 to 9 take the four INVx3 on the way and one INVx1, and entries 8
+and 10 to 13 split their pins between two INVx1. 33 spares are used and 67 nets changed:
+
+======== =============================== ================================================
+Cluster  Spares used                     Kind
+======== =============================== ================================================
+f34      9: 4 NOR2, 4 INVx1, 1 INVx3     low threshold focus cluster, beside the loads
+f32      9: 4 NOR2, 4 INVx1, 1 INVx3     low threshold focus cluster
+f33      9: 4 NOR2, 4 INVx1, 1 INVx3     low threshold focus cluster
+f35      2: NOR2, INVx3                  low threshold focus cluster
+g10      3: NOR2, INVx1, INVx3           grid cluster
+g05      1: INVx1                        grid cluster
+======== =============================== ================================================
+
+Each inverter lies 1.0 to 25.3 um from the centre of the pins that it drives, and each NOR2 0.4 to
+9.6 um from its inverters (``6_1_patched_spares.txt`` in the ECO's results). 126 spares lie within
+20 um of a gate of the cone or a driver of ``entry_free`` or ``free``; the patch takes 33 of them
+(26%), against the plan's bound of half, which the stage checks.
 
 ``make equiv-eco`` proves the patched bank's final netlist equal to the RTL with ``eco/rtl.patch``
 applied (the equivalence checker exits 0 with ``EQUIVALENT``).
@@ -43,10 +54,10 @@ applied (the equivalence checker exits 0 with ``EQUIVALENT``).
 Routing and masks
 -----------------
 
-``eco_route.tcl`` held the other 43,342 nets (the clock nets among them) as special wire and
-routed the 62 changed nets in 44 s on 8 threads: 0 routing violations, 0 antenna violations, 0
+``eco_route.tcl`` held the other 43,340 nets (843 clock nets among them) as special wire and
+routed the 67 changed nets in 34 s on 8 threads: 0 routing violations, 0 antenna violations, 0
 unrouted nets. ``compare_wires.py`` found all 43,342 held nets with the base's wires, and the final
-DEF with the routing stage's wires on every net (``--exact``).
+DEF with the routing stage's wires on every changed net (``--exact``).
 
 The finish stage first read the routed DEF back into a new database. A round trip of the base's own
 DEF that way moved the extracted clock latency of the bank by +5.5 ps and output transitions at the
@@ -54,7 +65,7 @@ largest loads by up to +20 ps, against the flow's own extraction of the same wir
 extraction of wires read from DEF gave vias more resistance (the held nets' total capacitance was
 the same). The stage now writes the changed nets' wiring into the patched database with the wire
 encoder, so that every held net stays the object that the flow wrote; the held nets' resistance is
-then the base's, and only the capacitance of nets beside the new wires moves (median 0.3%).
+then the base's, and only the capacitance of nets beside the new wires moves.
 
 ``compare_masks.py`` compares the flattened GDS of base and ECO layer by layer:
 
@@ -62,15 +73,15 @@ then the base's, and only the capacitance of nets beside the new wires moves (me
 Mask     Base (um2)     XOR (um2)    Note
 ======== ============== ============ =========================================
 V1       422.6          0.12
-M2       1,929.5        2.28
-V2       55.1           0.25
-M3       1,196.3        6.32
+M2       1,929.5        2.17
+V2       55.1           0.27
+M3       1,196.3        6.53
 V3       27.2           0.39
-M4       1,235.5        17.54
-V4       19.2           0.62
-M5       1,449.6        29.12
+M4       1,235.5        16.79
+V4       19.2           0.63
+M5       1,449.6        28.28
 V5       18.1           0.68
-M6       2,065.0        42.40
+M6       2,065.0        50.40
 ======== ============== ============ =========================================
 
 10 masks changed, M2 to M6 and V1 to V5. Every base layer, M1 and V0 are unchanged, and no
@@ -81,15 +92,16 @@ Timing
 ------
 
 The flow's routed timing of the patched bank (``make eco-timing``) at SS in the functional mode:
-worst setup +30.0 ps (base +30.7 ps), and at FF worst hold +10.4 ps (base +10.4 ps). The new
+worst setup +30.7 ps, as in the base, and at FF worst hold +10.4 ps, as in the base. The new
 endpoints (``build/amo_bank/timing/eco/endpoints_*.txt``):
 
-=============================== =================== =================== ==================
-Endpoints                       Setup at SS, base   Setup at SS, ECO    Hold at FF, ECO
-=============================== =================== =================== ==================
-14 ``u_key_gate`` enables       +85.3 ps            +44.4 ps            +169.5 ps
-3 loads of ``advance``          +65.8 ps            +66.2 ps            +102.2 ps
-=============================== =================== =================== ==================
+=============================== ========== ========== ========== ===================
+Endpoints                       Setup,     Setup,     Setup,     Hold at FF, eco-2
+                                base       eco-1      eco-2
+=============================== ========== ========== ========== ===================
+14 ``u_key_gate`` enables       +85.3 ps   +44.4 ps   +56.8 ps   +166.6 ps
+3 loads of ``advance``          +65.8 ps   +66.2 ps   +65.8 ps   +102.4 ps
+=============================== ========== ========== ========== ===================
 
 ``advance`` has three loads and no repair copy in base-3. The hold of the key gate enables was
 +147.6 ps in the base.
@@ -100,46 +112,49 @@ each corner, the ECO's tables read at the base's index points):
 ======== ================= ==================================================================
 Corner   Tables changed    Largest change
 ======== ================= ==================================================================
-slow     3,433             +0.63 ps, ``scan_en`` hold (fall)
-typical  3,433             +0.42 ps, ``scan_en`` hold (fall)
-fast     3,428             -0.30 ps, ``l2_req_data[122]`` clock to output (fall)
+slow     3,345             -0.70 ps, ``l2_req_data[122]`` clock to output (fall)
+typical  3,293             -0.46 ps, ``l2_req_data[122]`` clock to output (fall)
+fast     3,172             -0.35 ps, ``l2_req_data[122]`` clock to output (fall)
 ======== ================= ==================================================================
 
 The clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``) moved by at
-most 0.16 ps, against the 5.5 ps that the DEF round trip had put on the latency. The abstract is
-the base's byte for byte.
+most 0.15 ps. The abstract is the base's byte for byte.
 
-Transition: not closed
-----------------------
+Transition
+----------
 
-Sign-off's electrical check of the patched bank (``signoff run signoff/amo_bank_eco.toml --only
-electrical,frozen,slack``) passes ``frozen`` and ``slack`` and fails the data transition at SS:
-10 pins over 70 ps, the worst 77.6 ps at the four loads of ``entry_takeable[8]``, which an INVx1
-drives from 6.8 um, and 70.2 ps at entry 10's. Each new net has three or four loads spread over
-the cone's OR chains, and the pool's NOR2 and inverters are x1 but for a few INVx3. The inverter
-choice was tried five ways, each patched and routed, and checked by sign-off where its setup held:
+Sign-off's electrical check of eco-1 failed the data transition at SS: 10 pins over 70 ps, the
+worst 77.6 ps at the four loads of ``entry_takeable[8]``, which an INVx1 drove from 6.8 um. The
+inverter choice was tried nine ways, each patched and routed:
 
 ================================================ ============== ===============================
-Inverter choice                                  Routed setup   Transition at SS (sign-off)
+Inverter choice                                  Routed setup   Worst transition at SS
 ================================================ ============== ===============================
 nearest inverter                                 +29.3 ps       78.1 ps, entries 8 and 12
-strongest near (distance over strength)          +30.0 ps       77.6 ps, entry 8 (70.2 ps, 10)
+strongest near (distance over strength), eco-1   +30.0 ps       77.6 ps, entry 8
 high pins in pairs, an inverter a pair           -4.9 ps        not run
 pairs only for four loads and an INVx1 over 5 um +23.3 ps       78.5 ps, entries 0, 11 and 12
 inverter beside the NOR2, buffer near the pins   -20.2 ps       not run
+estimate, heaviest load first, within 32 um      -5.0 ps        69.3 ps at entry 3's NOR2 [1]_
+estimate, lowest entry first, within 32 um       +30.7 ps       81.6 ps, entry 11
+estimate, lowest entry first, within 36 um       +30.7 ps       75.4 ps, ``free[10]``
+estimate, on the way, split where needed, eco-2  +30.7 ps       62.6 ps, a base pin
 ================================================ ============== ===============================
 
-Pairs for every entry put the NOR2 of the lowest entries in front of two inverters apart, and
-lost 35 ps on the chain from ``free`` through the pick of entry 13. A third cell per entry (an
-inverter beside the NOR2 and the strongest near buffer within 20 um of the cone driving the pins,
-41 spares, the last entry without a buffer left) lost 50 ps on the same chain, and the key gate
-enables went to -5.8 ps; only with ``full`` and the picks rebuilt as a balanced tree could that
-stage fit. A placement estimate of the
-transition, tried as a guide to where pairs are needed, read the routed figure 1.2 times too low
-at some pins and 1.3 times too high at others, and with pairs for 11 of the 14 entries its own
-worst figure rose from 85 to 108 ps, so it was not kept. The make flow keeps the second
-choice. The item is open in ``signoff/pending``; the next attempt is the buffered stage together
-with a balanced tree for ``full`` and the last picks, or the all-layer fallback of the plan.
+.. [1] Read on the patch's nets alone.
+
+The transition figures of the last four rows are the flow's routed timing, which equalled
+sign-off's to 0.01 ps on eco-1's worst pins. Taking the heaviest load first gave the far INVx3
+cells to low entries, and entry 3's chain, through a NOR2 18 um from its inverter, lost 35 ps of
+setup. Lowest entry first left entry 11 on an INVx1 12 um from three spread loads (81.6 ps, where
+the estimate read 66). With a reach of 36 um every takeable net closed (57 ps at most), but the
+NOR2 beside a far INVx3 stretched ``free[10]`` and ``free[11]`` to 75.4 and 70.3 ps. The detour
+bound keeps the inverters between the free drivers and the loads, and the split gives the last
+entries two INVx1 each. The estimate reads long nets up to 10 ps high and spread loads up to 15 ps
+low, so the target is kept at 55 ps.
+
+``signoff run signoff/amo_bank_eco.toml --only electrical,frozen,slack`` on eco-2 passes all three: worst transition 62.6 ps at a pin that the patch did not touch, setup +30.7 ps
+and hold +10.4 ps, and no cell added, removed, resized or moved (67 nets rerouted).
 
 Workloads
 ---------

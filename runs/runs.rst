@@ -76,6 +76,7 @@ base-3      ``salinas_amo``       sign-off  +91.8     0          +12.6          
 flat-base-3 both, flat            flat      +30.7     0          +10.4                                          flat_timing.rst
 eco-1       ``amo_bank``          routed    +30.0     0          +10.4               0                          eco.rst
 flat-eco-1  both, flat            flat      +30.0     0          +10.4                                          flat_timing.rst
+eco-2       ``amo_bank``          routed    +30.7     0          +10.4               0                          eco.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
