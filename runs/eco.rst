@@ -170,6 +170,14 @@ bank's return back for up to 7 cycles (9 with both reject registers), and the re
 macro) gives 2.000, 2.000 and 6 for ``workload``, 7 for ``workload_full`` and 10 for
 ``workload_refill``.
 
+Release 1.1 listed as a weakness that ``workload_full`` with new words started at seven returns left
+parked 10 cycles on its RTL, and expected same-cycle reuse to bring that to 9. The base RTL is
+release 1.1's, and the base's own bench run that way (``make workload-entries ENTRIES_SIZES=14
+ENTRIES_TESTS=workload_full WORKLOAD_FULL_ARGS=+returns_left=7``) parks 11 cycles at 14 entries,
+as ``workload_refill`` does on the base RTL. The bench also reports a new word that reached stage L
+with all 14 entries of its bank in use, the condition that the ECO changes. The figure of 10 is not
+reproduced, so the ECO's one cycle leaves the park at 10, one over the goal.
+
 The top's ECO sign-off
 ----------------------
 
