@@ -204,3 +204,49 @@ had failed ``record`` on the old figures. Run again on the same build (signoff-8
 
     SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+
+Release 1.2, first run
+----------------------
+
+release-5 is the first release run of release 1.2, in a clean clone with an empty build folder at
+8 layout threads. ``make all`` at commit ``bbc17a8`` built both levels of the base in 33 minutes;
+its netlists, DEF files and views are byte for byte base-3's. The clone then moved to commit
+``f09d3ea``, which changes only the ECO's patch script, so no stage of the base had new inputs, and
+``make signoff`` built the ECO (eco-2, byte for byte the working build's) and ran every step in 2
+hours and 52 minutes, beside the landing checks for 19 minutes::
+
+    SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN amo_bank_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL salinas_amo_eco (not signed off): 27 passed; failed: record; open: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+
+=============================== ======================================================================
+Step                            Result
+=============================== ======================================================================
+flat timing, base               PASS: setup +30.7 ps, hold +10.4 ps, clk skew 111.4 ps at SS and
+                                75.5 ps at FF, insertion 100.4 to 485.1 ps at SS
+flat timing, patched layout     PASS: the same figures to 0.1 ps
+scan shift                      every chain flushed: 2 in the bank, 19 in the top (16 through banks)
+reset four-state                PASS
+grade layers and the bad copy   PASS; the check failed on the bad copies and named every fault
+targets, base and ECO           PASS at both levels (bank 58.3% utilization after routing)
+``equiv-eco``                   EQUIVALENT
+``workload-routed``             PASS: 2.000, 2.000 and 6; 2.000, 2.000 and 7
+``workload-refill``             8 entries 2.000, 2.000 and 7; 14 entries 10 cycles, a listed miss
+``eco-workload-routed``         PASS with ``workload_refill`` at 10 cycles, a listed miss
+=============================== ======================================================================
+
+The patched bank is open only on the two park goals that ``signoff/pending`` lists (10 and 11
+cycles against 9). Its electrical check passes, with a worst data transition of 62.6 ps. The top's
+ECO run failed ``record`` on one figure, ``power_mw``: 239.51 mW against the 14.80 mW recorded from
+eco-1's run, in which ``levels`` had found no run of the patched bank and left the banks' power out.
+The base top's figure is 239.50 mW.
+
+The top's ECO configuration was run whole again on the same build with ``--record``, which renewed
+``power_mw`` in ``runs/signoff.csv`` (239.51 mW) and moved no other figure (30 minutes)::
+
+    SIGNOFF OPEN salinas_amo_eco (not signed off): 27 passed; open: frozen, levels, goals; not applicable: antenna, rebuilt, faults, record
+
+Its open items are all in ``signoff/pending``: the park goals, ``levels`` (the patched bank is
+open on the same goals), ``frozen`` (a limit of the tool) and the goals on cells added, removed,
+resized and moved, which have no figure without ``frozen``.

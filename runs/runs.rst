@@ -77,6 +77,10 @@ flat-base-3 both, flat            flat      +30.7     0          +10.4          
 eco-1       ``amo_bank``          routed    +30.0     0          +10.4               0                          eco.rst
 flat-eco-1  both, flat            flat      +30.0     0          +10.4                                          flat_timing.rst
 eco-2       ``amo_bank``          routed    +30.7     0          +10.4               0                          eco.rst
+release-5   ``amo_bank``          sign-off  +30.7     0          +10.4               0     5,837.8              release.rst
+release-5   ``salinas_amo``       sign-off  +91.8     0          +12.6               0     10,418.1             release.rst
+release-5   ``amo_bank``, eco-2   sign-off  +30.7     0          +10.4               0     5,837.8              release.rst
+release-5   both, flat, eco-2     flat      +30.7     0          +10.4                                          release.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
@@ -131,22 +135,22 @@ count, so every later run uses 8 and the count is part of each layout stage's st
 Landing checks
 --------------
 
-``.ci/run`` on a clean clone of commit ``b67ba73`` with an empty home, on this machine while the
-top's whole sign-off and a flat timing run went on beside it: 12 passed, 0 failed, both lanes in
-1,524 s (25 min 24 s) against the aim of 20 minutes; the last landing, with one lane, took 1,639 s
-in the same CI. The flow lane sets the time (bank views 802 s, under the load); the function lane,
-now with ``eco-bench`` (43 s), ended after 1,019 s. Each step's time::
+``.ci/run`` on a clean clone of commit ``a54dd64`` with an empty home, on this machine while the
+flat timing of the patched layout and the top's ECO sign-off of release-5 went on beside it: 12
+passed, 0 failed, both lanes in 1,120 s (18 min 40 s), within the aim of 20 minutes. The last
+landing took 1,105 s in the same CI. The flow lane sets the time (bank views 593 s); the function
+lane, with ``eco-bench`` (35 s), ended after 726 s. Each step's time::
 
     [function] ci: model passed in 1 s
-    [flow] ci: flow-bank passed in 199 s
+    [flow] ci: flow-bank passed in 137 s
     [flow] ci: equivalence-bank passed in 8 s
-    [flow] ci: early-bank passed in 149 s
-    [function] ci: function-top passed in 779 s
-    [function] ci: function-bank passed in 184 s
-    [function] ci: workload-entries passed in 12 s
-    [function] ci: eco-bench passed in 43 s
-    [flow] ci: bank-views passed in 802 s
-    [flow] ci: synth-top passed in 34 s
-    [flow] ci: early-top passed in 68 s
-    [flow] ci: flow-top passed in 263 s
+    [flow] ci: early-bank passed in 88 s
+    [function] ci: function-top passed in 536 s
+    [function] ci: function-bank passed in 145 s
+    [function] ci: workload-entries passed in 9 s
+    [function] ci: eco-bench passed in 35 s
+    [flow] ci: bank-views passed in 593 s
+    [flow] ci: synth-top passed in 23 s
+    [flow] ci: early-top passed in 56 s
+    [flow] ci: flow-top passed in 214 s
 

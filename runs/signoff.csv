@@ -82,7 +82,7 @@ salinas_amo_eco,exceptions,12
 salinas_amo_eco,hold_slack_ns,0.012551
 salinas_amo_eco,max_delays_ns,11.25
 salinas_amo_eco,period_ns,1.25
-salinas_amo_eco,power_mw,14.8023
+salinas_amo_eco,power_mw,239.505
 salinas_amo_eco,setup_slack_ns,0.091837
 salinas_amo_eco,synth_cells,26489
 salinas_amo_eco,timed_endpoints,35566
