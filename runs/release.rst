@@ -250,3 +250,13 @@ The top's ECO configuration was run whole again on the same build with ``--recor
 Its open items are all in ``signoff/pending``: the park goals, ``levels`` (the patched bank is
 open on the same goals), ``frozen`` (a limit of the tool) and the goals on cells added, removed,
 resized and moved, which have no figure without ``frozen``.
+
+Release bars of release 1.2
+---------------------------
+
+On the same build, the base's bank passed ``signoff run --release`` (11 minutes, own ``--out``)::
+
+    SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO's configurations were not run under the release bars, since nothing may be open there and
+their park goals are.
