@@ -254,9 +254,11 @@ resized and moved, which have no figure without ``frozen``.
 Release bars of release 1.2
 ---------------------------
 
-On the same build, the base's bank passed ``signoff run --release`` (11 minutes, own ``--out``)::
+On the same build, both levels of the base passed ``signoff run --release``, one at a time with an
+``--out`` of their own (the bank in 11 minutes, the top in 28)::
 
     SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The ECO's configurations were not run under the release bars, since nothing may be open there and
 their park goals are.
