@@ -371,3 +371,27 @@ eco-workload-routed: eco-src
 		ROUTED_DIR=$(ECO_ROUTED_DIR) ROUTED_TESTS="$(ECO_ROUTED_TESTS)" ROUTED_PACKAGE=$(ECO_SRC)/rtl/amo_pkg.sv \
 		ROUTED_MACRO_MODELS=$(ECO_SRC)/rtl/macros/fakeregfile_128x64.sv WORKLOAD_DESIGN=$(ECO_DESIGN) \
 		WORKLOAD_INCLUDE=$(ECO_SRC)/tb
+
+# park-probe runs one test of the ECO's bench on ECO_RTL with eco/park_probe.sv bound into every park
+# pipeline, once for each seed, and prints the probe's lines and the park figure. It judges no figure,
+# and fails only when a run does not end in BENCH PASS.
+PROBE_TEST ?= workload_refill
+PROBE_SEEDS ?= 1 2
+PROBE_DIR ?= $(BUILD_DIR)/park_probe
+
+.PHONY: park-probe
+park-probe: WORKLOAD_INCLUDE = $(ECO_SRC)/tb
+park-probe: eco-src
+	@rm -rf $(PROBE_DIR)
+	@mkdir -p $(PROBE_DIR)
+	@failed=0; \
+	for seed in $(PROBE_SEEDS); do \
+		log=$(PROBE_DIR)/$(PROBE_TEST)_seed$$seed.log; \
+		$(WORKLOAD_SIM) $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_CHECKS) eco/park_probe.sv +test=$(PROBE_TEST) \
+			+seed=$$seed +period_ns=$(WORKLOAD_PERIOD_NS) < /dev/null > $$log 2>&1; \
+		status=$$?; \
+		grep "^park probe:" $$log | sed -E "s/^park probe: salinas_amo_tb\.dut\.(u_bank[0-7])\.u_park_pipe\.u_park_probe/park-probe: seed $$seed: \1/"; \
+		echo "park-probe: $(PROBE_TEST) seed $$seed: $$(grep -E '^FIGURE (hold_back_)?park_cycles_max' $$log | tr '\n' ' ')"; \
+		if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $$log; then echo "park-probe: FAIL, $$log did not pass"; failed=1; fi; \
+	done; \
+	exit $$failed
