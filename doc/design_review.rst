@@ -431,7 +431,10 @@ open.
      - ``entry_reuse`` in the ECO's bench holds a return back for 9 cycles
        while new words wait at a full table: it parks 11 cycles on the
        patched RTL (12 on the base), and ``workload_refill`` 10 (11), both
-       over 9. Listed misses in ``signoff/pending``; open.
+       over 9, and 11 at even seeds. ``make park-probe`` shows the head of a
+       new word waiting up to 4 cycles for its entry (5 on the base), so
+       the base's park was 11, not 10, before the ECO's one cycle. Listed
+       misses in ``signoff/pending``; open.
 
 The message and pipeline models are described in the Salinas-AMO protocol
 models.

@@ -178,6 +178,61 @@ as ``workload_refill`` does on the base RTL. The bench also reports a new word t
 with all 14 entries of its bank in use, the condition that the ECO changes. The figure of 10 is not
 reproduced, so the ECO's one cycle leaves the park at 10, one over the goal.
 
+Where the park comes from
+-------------------------
+
+``make park-probe`` (``tools/sim.mk``) runs one test of the ECO's bench with ``eco/park_probe.sv``
+bound into every park pipeline. The probe prints each atomic that leaves stage L at age 7 or more
+with the age at which it reached L and the cycles it waited there for an entry, a slot or the FP32
+adder. It judges nothing, and the target fails only when a run does not pass. The runs below are at
+14 entries, with seeds 1 to 6 (``PROBE_SEEDS``) for the refill workload:
+
+========================= =============== =============== ================= ========================
+RTL                       refill, odd     refill, even    hold-back case    late atomics (refill)
+                          seeds           seeds           (seeds 1, 2)
+========================= =============== =============== ================= ========================
+base (``ECO_RTL=rtl``)    11              12              12                head waits 5 for an entry
+patched (``eco/``)        10              11              11                head waits 4 for an entry
+patched, early free       7               7               12                none leaves L at age 7
+========================= =============== =============== ================= ========================
+
+On the patched RTL the first atomic of a new word reaches L at age 4, the uncontended age, and
+waits up to 4 cycles for its entry, so it parks at 10. At even seeds a second atomic of the bank
+reaches the intake in the same cycle from the other port and parks one cycle later, at 11. The
+bench's runs use seed 1, which gives the 10 that ``signoff/pending`` lists. The base RTL waits one
+cycle more in each case, so the reuse gains exactly the cycle that it was meant to gain. In the
+hold-back case the head waits up to 5 cycles (11). Before the window opens, while the bench fills
+the tables, heads wait up to 17 cycles (parks of 23 and 24), which the figure does not count.
+
+The wait is set by the sequencer, which frees an entry only when the last return of its job leaves
+the first stage of the return path. The return ALU, the output register and its skid hold up to
+three returns behind it, and when the return crossbar holds the bank's offer back, that stage
+stalls too. The freeing therefore follows the crossbar by several cycles, and a word started at
+seven returns left at the ports reaches L first.
+
+The patched RTL with early free is an experiment only. The sequencer frees the entry at the first
+read of the entry's last job, since the job registers take every field that a return needs when
+the job starts:
+
+.. code-block:: sh
+
+    cp -r build/eco/src/rtl build/early_free_rtl
+    sed -i 's/{N{job_done \&\& entry_done}}/{N{job_first \&\& walk_read \&\& entry_done}}/' \
+        build/early_free_rtl/amo_replay_seq.sv
+    make park-probe ECO_RTL=build/early_free_rtl PROBE_SEEDS="1 2 3 4 5 6"
+    make eco-bench ECO_RTL=build/early_free_rtl ECO_BENCH_DIR=build/eco_bench_early_free
+
+``workload_refill`` then parks 7 cycles at every seed. Every run of ``make eco-bench`` ends in
+``BENCH PASS`` with no failed entry reuse check, and the target fails on two of its own verdicts:
+the refill park meets 9, so its row in ``signoff/pending`` would have to go, and no new word waits
+at a full table while a return is held back, so the hold-back case loses the condition that it was
+written for. Its park stays at 11 in that run and 12 when it runs alone, now from atomics that reach
+L at age 9 and 10 without waiting there. They have waited in the top's request ports, where the
+case's malformed requests fill the reject registers while the crossbar holds them back. This change
+moves the sequencer's ``free``, which the specification and the ECO's plan keep as the end of the
+job, and lets a later entry of the same word close while the earlier job still walks. Its gate
+patch, proof and the park pipeline's model were not made, and it is not part of release 1.2.
+
 The top's ECO sign-off
 ----------------------
 
