@@ -260,5 +260,19 @@ On the same build, both levels of the base passed ``signoff run --release``, one
     SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The ECO's configurations were not run under the release bars, since nothing may be open there and
-their park goals are.
+The ECO's configurations were then run under the release bars on the same build, at commit
+``fff7d5c``, which changes only records, the park probe and the text of ``signoff/pending``. Each had
+an ``--out`` of its own, the bank in 15 minutes, the top in 34::
+
+    SIGNOFF FAIL amo_bank_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL salinas_amo_eco (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+
+The release bars take every open item as a failure. The bank fails only its two park goals (10 and
+11 cycles against 9). The top fails the same goals and the four goals on cells added, removed,
+resized and moved, which have no figure; ``frozen``, which stops with "frozen.start is the final
+layout itself"; and ``levels``, since the bank's report says FAIL. Every other check of both passes,
+DRC and LVS of the top among them.
+
+A first run of the top's configuration under the release bars, on the working build rather than
+this one, failed DRC and LVS as well ("amo_bank is not drawn as in its library"): that build's top
+had been merged with eco-1's bank GDS before eco-2 was routed. It is not counted.
