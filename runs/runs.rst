@@ -135,22 +135,21 @@ count, so every later run uses 8 and the count is part of each layout stage's st
 Landing checks
 --------------
 
-``.ci/run`` on a clean clone of commit ``a54dd64`` with an empty home, on this machine while the
-flat timing of the patched layout and the top's ECO sign-off of release-5 went on beside it: 12
-passed, 0 failed, both lanes in 1,120 s (18 min 40 s), within the aim of 20 minutes. The last
-landing took 1,105 s in the same CI. The flow lane sets the time (bank views 593 s); the function
-lane, with ``eco-bench`` (35 s), ended after 726 s. Each step's time::
+``.ci/run`` on a clean clone of commit ``1f44b18`` with an empty home, alone on this machine: 12
+passed, 0 failed, both lanes in 1,009 s (16 min 49 s), within the aim of 20 minutes. The flow lane
+sets the time (bank views 531 s); the function lane, with ``eco-bench`` (25 s), ended first. A run of
+commit ``fff7d5c`` beside the top's sign-off took 1,481 s, and the last landing 1,044 s in the same
+CI. Each step's time::
 
     [function] ci: model passed in 1 s
-    [flow] ci: flow-bank passed in 137 s
+    [flow] ci: flow-bank passed in 140 s
     [flow] ci: equivalence-bank passed in 8 s
-    [flow] ci: early-bank passed in 88 s
-    [function] ci: function-top passed in 536 s
-    [function] ci: function-bank passed in 145 s
-    [function] ci: workload-entries passed in 9 s
-    [function] ci: eco-bench passed in 35 s
-    [flow] ci: bank-views passed in 593 s
-    [flow] ci: synth-top passed in 23 s
-    [flow] ci: early-top passed in 56 s
-    [flow] ci: flow-top passed in 214 s
-
+    [flow] ci: early-bank passed in 92 s
+    [function] ci: function-top passed in 542 s
+    [function] ci: function-bank passed in 123 s
+    [function] ci: workload-entries passed in 6 s
+    [function] ci: eco-bench passed in 25 s
+    [flow] ci: bank-views passed in 531 s
+    [flow] ci: synth-top passed in 18 s
+    [flow] ci: early-top passed in 36 s
+    [flow] ci: flow-top passed in 183 s
