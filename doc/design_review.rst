@@ -228,10 +228,10 @@ and checks that cover each case, or says plainly what is not covered yet.
      - serious
      - The generation has 12 bits, and the L2 tag holds generation 23:12,
        bank 11:9, page 8:4 and entry 3:0, without the slot. The top stamps
-       generation and bank, and the bank fills page and entry. The L2 answers
-       every operation within 4,000 ``clk`` cycles, and at most one notice
-       arrives a cycle, so a wrap would need 4,096 notices while one
-       operation is out.
+       generation and bank, and the bank fills page and entry. At most
+       4,095 notices of a page fall between a stamp and the compare of its
+       response, and a wrap needs 4,096 (specification, section Faults and
+       generations).
      - ``+test=refault``, message model with a one-bit generation
    * - P1
      - The bank, sized for 3,300 um\ :sup:`2` of cells at 54%, placed at

@@ -174,8 +174,10 @@ Clocks
        the register bridge near the middle of the spine
 
 ``reg_clk`` drives the register bridge alone, and ``clk`` everything else.
-Both trees start in the middle channel's rows. Clock transition inside the
-block is at most 40 ps.
+You may stop ``reg_clk`` between register accesses, because the ``clk``
+domain does not need it, but keep it running while a reset is asserted
+(section Resets). Both trees start in the middle channel's rows. Clock
+transition inside the block is at most 40 ps.
 
 The block's Liberty carries its clock insertion delay as the minimum and
 maximum clock tree path from each clock pin. The figures below are those of
@@ -285,8 +287,9 @@ synchronizer, so keep both clocks running while a reset is asserted.
    while ``reg_rst_n`` is asserted.
 3. Hold ``rst_n`` low for at least 32 ``clk`` cycles (40 ns at 800 MHz) and
    ``reg_rst_n`` for at least 4 ``reg_clk`` cycles (40 ns at 100 MHz).
-4. Release both in any order. The ready outputs rise 2 ``clk`` edges after
-   ``rst_n`` rises or later, and you may offer requests from the first cycle.
+4. Release both in any order. The Salinas-AMO interface, section Resets,
+   gives the edges at which the ready outputs rise, and you may offer
+   requests from the first cycle.
    You may raise ``csr_req`` in the first cycle after ``reg_rst_n`` rises.
 
 The resets may also be asserted alone and may overlap in any way, each for
@@ -342,8 +345,8 @@ relies on the L2 data path for five things.
 
 * ``l2_req_ready`` held at 0 for at most 30 ``clk`` cycles in a row.
 * One response for each operation, in any order and within 4,000 ``clk``
-  cycles, with the tag returned unchanged. This bound keeps the page
-  generation from wrapping while an operation is out.
+  cycles, with the tag returned unchanged. This bound and the one above keep
+  the page generation from wrapping while an operation is out.
 * The operation performed atomically on memory, returning the old value, or a
   translation fault (opcode bit 0) with no effect on memory, reported to the
   MMU.

@@ -166,8 +166,9 @@ Valid and ready
 A transfer happens at a rising edge of ``clk`` at which both valid and ready
 are 1. The unit holds an offered valid and its data unchanged until the
 transfer, unless a reset withdraws it. Its ready outputs do not depend on the
-valid of the same cycle, and it does not require you to hold an offered
-request, since it only takes what transfers.
+valid of the same cycle, and its valid outputs do not depend on the ready of
+the same cycle. It does not require you to hold an offered request, since it
+only takes what transfers.
 
 Ready and valid outputs are gated by the reset of their domain, so they fall
 as soon as ``rst_n`` is asserted and stay 0 until the unit leaves reset
@@ -332,8 +333,8 @@ other, counted in ``TAKEN`` and ``REJECTED``, and sets ``STATUS`` bit 3. It
 allocates no page, makes no L2 operation, and gets one return with status
 REJECT, bits 3:0 of its opcode, its requester ID and value 0. A reject can
 return before or after any other return of its port, on either return port,
-and no earlier than the fifth cycle after its transfer. A run of rejects on
-one port slows that port to one request every three cycles.
+and no earlier than the fifth ``clk`` edge after its transfer. A run of
+rejects on one port slows that port to one request every three cycles.
 
 Returns
 -------
@@ -424,8 +425,8 @@ The unit sends L2 operations on ``l2_req_*`` with valid and ready, and keeps
   field unchanged.
 * It never holds ``l2_req_ready`` at 0 for more than 30 ``clk`` cycles in a
   row. The generation is stamped when an operation enters the unit's
-  three-deep output queue, so an operation waits there at most about 90
-  cycles before its transfer.
+  three-deep output queue, so an operation waits there at most 92 cycles
+  before its transfer.
 * It performs the operation atomically on memory and returns the old value,
   or reports a translation fault with opcode bit 0 set, in which case the
   operation has no effect. FADD uses the function given in section
@@ -474,10 +475,10 @@ The unit sends L2 operations on ``l2_req_*`` with valid and ready, and keeps
      - ordering table entry
 
 The tag is opaque to the L2. The unit does not have two outstanding operations
-with the same tag. The generation counts the notices of the page. Since at
-most one notice arrives a cycle and every operation is answered within about
-4,100 cycles of its stamp, it cannot wrap (4,096 notices) while an operation
-of the page is out.
+with the same tag. The generation counts the notices of the page. At most
+one notice arrives a cycle, and every operation is answered within 4,092
+cycles of its stamp, so at most 4,095 notices separate the stamp from the
+compare of its response, and the 12-bit generation cannot wrap.
 
 MMU notice
 ----------
@@ -632,16 +633,20 @@ acknowledged normally. A write to a read-only register is ignored.
      - bits 4:0 the largest park latency since reset or the last write to
        this register. Any write clears it.
 
-Counters are 32 bits and wrap. Each changes 2 ``clk`` cycles after its
-event, so it can trail the ports during traffic, and all are exact when the
-unit is idle. ``PARK_MAX`` trails the banks' own records by 3 cycles. Idle
+Counters are 32 bits and wrap. ``TAKEN``, ``RETURNED`` and ``L2_OPS`` change
+at the first ``clk`` edge after the transfer that they count, ``REJECTED`` and
+``NOTICES`` at the second after the request's transfer or the notice's
+arrival, and ``L2_FAULTS`` at the third after the response's transfer. The
+counters can therefore trail the ports during traffic, and all are exact when
+the unit is idle. ``PARK_MAX`` trails the banks' own records by 3 cycles. Idle
 (``STATUS`` bit 1) means that ``TAKEN`` equals ``RETURNED``, no taken request
 is still on its way into ``TAKEN``, and no page is held.
 
 The park latency of an atomic is the number of ``clk`` edges from its
 transfer at a request port to its write into the park store of its bank,
-saturating at 31. Rejects do not count. It is 6 when nothing contends, and
-the specification bounds it at 9.
+saturating at 31. Rejects do not count. It is 6 when nothing contends. The
+Salinas-AMO specification, section Data flow and the parking bound, bounds it
+at 9 and says what contends.
 
 Once ``csr_ack`` rises for a write that clears enable, no further request is
 taken. Requests already taken complete.
@@ -677,8 +682,9 @@ in reset.
        under the rule below.
      - ``csr_ack`` is 0, and ``csr_req`` must be 0
    * - first transfer after
-     - ready rises once the synchronizer has released, 2 ``clk`` edges after
-       ``rst_n`` rises or later. You may offer requests from the first cycle.
+     - ``req0_ready`` and ``req1_ready`` are first 1 at the fourth ``clk``
+       edge after ``rst_n`` rises, and ``l2_rsp_ready`` is 1 from the third.
+       You may offer requests from the first cycle.
      - you may raise ``csr_req`` in the first cycle after ``reg_rst_n``
        rises, and it is served once the synchronizer has released.
 

@@ -88,7 +88,10 @@ Data flow and the parking bound
 
 An atomic must be written into its bank's park store within 9 cycles of its
 transfer at the request port when nothing contends. The pipeline uses 6 and
-keeps 3 spare.
+keeps 3 spare. An atomic contends when it waits for a park-store slot, an
+ordering-table entry, an earlier FP32 add of its word, or an atomic or reject
+ahead of it in its port or its bank's intake. Under contention the latency
+has no bound.
 
 .. list-table::
    :header-rows: 1
@@ -302,12 +305,16 @@ stands ``FAULT_SETTLE_CYCLES`` (8) cycles after the response. An entry that
 stays CLOSED while it waits cannot take atomics ahead of its successor.
 
 A generation compare is exact only while fewer steps than the generation can
-count separate the stamp and the response. The L2 answers every operation
-within 4,000 ``clk`` cycles, and at most one notice arrives a cycle, so a
-wrap would need 4,096 notices of one page while one of its operations is out,
-which cannot happen. With the 4-bit generation of the plan, 16 notices were
-enough, and a hot page gets a notice for each fault that the slice reports.
-The message model showed the hang with a one-bit generation (model case C6).
+count separate the stamp and the response. The stamp copies generations one
+cycle old. An operation leaves the three-deep output queue within 92 cycles,
+three waits of at most 30 cycles with ``l2_req_ready`` at 0, and the L2
+answers it within 4,000 ``clk`` cycles. Its response is compared two edges
+after it arrives. At most one notice arrives a cycle, so at most 4,095
+notices of one page fall between the stamp's copy and the compare, and a
+wrap, which needs 4,096, cannot happen. With the 4-bit generation of the
+plan, 16 notices were enough, and a hot page gets a notice for each fault
+that the slice reports. The message model showed the hang with a one-bit
+generation (model case C6).
 
 The bank samples ``drain`` in the cycle a fault response is at its port.
 Under ``drain`` the entry returns each of its remaining atomics, from the
@@ -414,8 +421,8 @@ Rejects and returns
 A rejected request never reaches a bank. It waits in its port's reject
 register, and the return crossbar merges it by the same round robin as the
 bank returns, onto either return port. Its return comes no earlier than the
-fifth cycle after its transfer, in any order with other returns. A run of
-rejects slows its port to one request every three cycles.
+fifth ``clk`` edge after its transfer, in any order with other returns. A
+run of rejects slows its port to one request every three cycles.
 
 A bank return reaches ``rsp0_valid`` or ``rsp1_valid`` at least 4 cycles
 after the bank offers it.
@@ -453,8 +460,8 @@ accesses. Its acknowledge then follows the request, a read returns
 0x00000001 from ``STATUS`` and 0 from any other address, and a write is
 ignored.
 
-Counters change 2 cycles after their events, and ``PARK_MAX`` 3 cycles after
-the banks' records. ``STATUS`` shows idle when ``TAKEN`` equals
+The Salinas-AMO interface, section Register port, gives how many edges each
+counter trails its event. ``STATUS`` shows idle when ``TAKEN`` equals
 ``RETURNED``, no taken request is still on its way into ``TAKEN``, and the
 page table is empty.
 
@@ -546,9 +553,10 @@ Minimum lengths
    assertion.
 
 After reset
-   A port can take its first transfer at the first edge at which its
-   synchronizer output is 1, 2 edges after the reset port rises. An access
-   may start in the first cycle after either reset ends. The reset rule
+   ``l2_rsp_ready`` follows the ``clk`` synchronizer output, and a request
+   port's registered ``ready`` rises one edge after it. The Salinas-AMO
+   interface, section Resets, gives the edges of the first transfers. An
+   access may start in the first cycle after either reset ends. The reset rule
    answers accesses for exactly as long as the ``clk`` synchronizer holds
    reset, so the first access after ``rst_n`` can be answered either way,
    and ``STATUS`` bit 0 tells you which.
@@ -1426,12 +1434,14 @@ with ``ORDER_ENTRIES`` at 8 and at 14 and holds them to the same goals, and
 bank frees a word's entry as the word's last atomic enters its return path,
 about when six of the word's returns are still on their way to the ports. A
 new word therefore starts in a bank when one of its words has six returns
-left, and its first atomic reaches the lookup 3 to 5 cycles after that entry
-is freed. Every other atomic joins a word whose page still waits for its
-notice, which comes 28 cycles times ``ORDER_ENTRIES`` after the page's first
-atomic, so a word gathers 8 to 9 atomics. The bench rebuilds each bank's
-table from the returns at the ports and fails the run when a bank had a free
-entry for more than 15% of the window, or when a new word reached the lookup
+left, and with this test's traffic its first atomic reaches the lookup 3 to 5
+cycles after that entry is freed. A stalled return holds back its bank's
+free, so other traffic can make a new word wait at the lookup. Every other
+atomic joins a word whose page still waits for its notice, which comes 28
+cycles times ``ORDER_ENTRIES`` after the page's first atomic, so a word
+gathers 8 to 9 atomics. The bench rebuilds each bank's table from the
+returns at the ports and fails the run when a bank had a free entry for more
+than 15% of the window, or when a new word reached the lookup
 with no entry free. It gives 2.0, 2.0 and 7 at both sizes, with every table
 full for at least 86.7% of the window.
 
