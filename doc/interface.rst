@@ -694,9 +694,10 @@ notice during ``rst_n`` is ignored.
 
 While the unit is in reset, a register access completes normally, a write is
 ignored, and a read returns 0x00000001 from ``STATUS`` and 0 from any other
-address. This rule holds exactly as long as the unit's reset synchronizer
-holds reset, until 2 ``clk`` edges after ``rst_n`` rises, so an access that
-you start around the release can be answered either way. A ``STATUS`` read
+address. The answer of a read is decided at the ``clk`` edge before its
+data is taken, so the rule holds until one edge after the unit's reset
+synchronizer releases, 3 ``clk`` edges after ``rst_n`` rises, and an access
+that you start around the release can be answered either way. A ``STATUS`` read
 with bit 0 set tells you that the access was answered by the reset rule.
 
 An access in progress when ``rst_n`` is asserted completes either normally,

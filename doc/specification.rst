@@ -458,7 +458,11 @@ the other is sampling.
 While its reset synchronizer holds reset, the ``clk`` side still answers
 accesses. Its acknowledge then follows the request, a read returns
 0x00000001 from ``STATUS`` and 0 from any other address, and a write is
-ignored.
+ignored. A register samples the synchronizer output at every edge and
+selects between the reset answer and the normal value of a read, because the
+output falls at any time, and a select that changed while the read data is
+taken would give each bit its own answer. A read therefore gets the reset
+answer until one edge after the synchronizer releases.
 
 The Salinas-AMO interface, section Register port, gives how many edges each
 counter trails its event. ``STATUS`` shows idle when ``TAKEN`` equals
@@ -557,9 +561,9 @@ After reset
    port's registered ``ready`` rises one edge after it. The Salinas-AMO
    interface, section Resets, gives the edges of the first transfers. An
    access may start in the first cycle after either reset ends. The reset rule
-   answers accesses for exactly as long as the ``clk`` synchronizer holds
-   reset, so the first access after ``rst_n`` can be answered either way,
-   and ``STATUS`` bit 0 tells you which.
+   answers reads until 3 edges after ``rst_n`` rises, one edge after the
+   ``clk`` synchronizer releases, so the first access after ``rst_n`` can be
+   answered either way, and ``STATUS`` bit 0 tells you which.
 
 Crossings
 ~~~~~~~~~
@@ -1406,7 +1410,9 @@ project scripts run on the routed levels, outside sign-off:
    * - ``reset-four-state``
      - no ready, valid or acknowledge output of the top is unknown from
        the first reset on, with every flop starting unknown, for both
-       resets together and each alone
+       resets together and each alone, and a register read whose data is
+       taken while the synchronized ``rst_n`` is unknown returns the whole
+       normal value or the whole reset answer
    * - ``grade-layers``
      - all non-leaf clock wire on the grade's layers but for pin access,
        and no signal wire on a reserved M7 track

@@ -72,6 +72,7 @@ module amo_reg_block
   logic [FREE_COUNT_BITS-1:0] pages;
   logic [CSR_DATA_BITS-1:0]   value;
   logic [CSR_DATA_BITS-1:0]   reset_answer;
+  logic                       answer_normally;
 
   amo_sync u_request_sync (
     .clk      (clk),
@@ -209,10 +210,18 @@ module amo_reg_block
   // While in reset, STATUS reads 1 and every other address 0.
   assign reset_answer = (word == STATUS) ? 32'h0000_0001 : 32'h0000_0000;
 
+  // The reset answers a read by a decision taken at the edge before the capture, since the
+  // synchronized reset falls at any time and a select that changed inside the capture's sampling
+  // window would give each bit its own answer. The decision follows the synchronized reset, so the
+  // reset rule holds until the edge after the synchronizer releases.
+  always_ff @(posedge clk) begin
+    answer_normally <= rst_n;
+  end
+
   // The read data has no reset; it holds until the bridge has seen the acknowledge.
   always_ff @(posedge clk) begin
     if (start) begin
-      read_data <= rst_n ? value : reset_answer;
+      read_data <= answer_normally ? value : reset_answer;
     end
   end
 

@@ -10,6 +10,8 @@ module salinas_amo_reset_x_tb;
   localparam int REG_RST_CYCLES = 4;
   localparam int WATCH_CYCLES = 400;
   localparam int CONTROLS = 7;
+  localparam int TRAFFIC = 10;
+  localparam real WINDOW = 0.05;
   localparam bit [47:0] ADDRESS = 48'h0000_1234_5680;
 
   logic clk;
@@ -98,6 +100,7 @@ module salinas_amo_reset_x_tb;
   int failures;
   int returns;
   int l2_operations;
+  logic [31:0] read_value;
 
   // clocks
   initial begin
@@ -224,6 +227,7 @@ module salinas_amo_reset_x_tb;
     if (csr_ack !== 1'b1)
       fail($sformatf("no csr_ack for a read of 0x%03x", address));
     #0.1;
+    read_value = csr_rdata;
     csr_req = 1'b0;
     waited = 0;
     do begin
@@ -236,6 +240,101 @@ module salinas_amo_reset_x_tb;
 
   task automatic watch(int cycles);
     repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic expect_register(bit [11:0] address, logic [31:0] value);
+    read_register(address);
+    if (read_value !== value)
+      fail($sformatf("0x%03x read 0x%08x, 0x%08x expected", address, read_value, value));
+  endtask
+
+  // list the bits of a word that are X or Z
+  function automatic string unknown_bits(logic [31:0] word);
+    string list;
+    list = "";
+    for (int b = 31; b >= 0; b--)
+      if ($isunknown(word[b]))
+        list = {list, (list == "") ? "" : " ", $sformatf("%0d", b)};
+    return list;
+  endfunction
+
+  // Assert rst_n 0.05 ns before the clk edge at which the register block captures a read's data,
+  // and hold the synchronized reset at X from then until 0.05 ns after that edge. The X stands for
+  // a reset that falls inside the capture flops' sampling window.
+  task automatic read_across_reset(bit [11:0] address, logic [31:0] normal, logic [31:0] answer);
+    int waited;
+    realtime fall;
+    realtime capture;
+    string answered;
+    @(posedge reg_clk);
+    #0.1;
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = address;
+
+    // find the cycle before the capture edge
+    fork
+      wait (dut.u_reg_block.start === 1'b1);
+      repeat (40) @(posedge clk);
+    join_any
+    disable fork;
+    if (dut.u_reg_block.start !== 1'b1) begin
+      fail($sformatf("the read of 0x%03x never reached the register block", address));
+      csr_req = 1'b0;
+      return;
+    end
+    #(CLK_PERIOD - WINDOW);
+    if (dut.u_reg_block.start !== 1'b1)
+      fail("the capture moved away from the next clk edge");
+
+    // Stop the checks of the control outputs for the window, because its X models metastability
+    // on purpose and reaches the three ready outputs at once.
+    watching = 1'b0;
+    force dut.rst_sync_n = 1'bx;
+    rst_n = 1'b0;
+    fall = $realtime;
+    @(posedge clk);
+    capture = $realtime;
+    if (capture - fall > WINDOW + 0.001)
+      fail($sformatf("the capture edge came %0.3f ns after rst_n fell", capture - fall));
+    #(WINDOW);
+    release dut.rst_sync_n;
+    watching = 1'b1;
+
+    // release rst_n at its minimum length while the handshake ends
+    fork
+      #(RST_CYCLES * CLK_PERIOD - ($realtime - fall)) rst_n = 1'b1;
+    join_none
+
+    // answer in one piece
+    waited = 0;
+    while (csr_ack !== 1'b1 && waited < 12) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    #0.1;
+    if (csr_ack !== 1'b1) begin
+      fail($sformatf("no csr_ack for the read of 0x%03x across rst_n", address));
+    end else if ($isunknown(csr_rdata)) begin
+      fail($sformatf("0x%03x read %b, unknown in bits %s", address, csr_rdata, unknown_bits(csr_rdata)));
+    end else if (csr_rdata === normal || csr_rdata === answer) begin
+      answered = (csr_rdata === normal) ? "the normal value" : "the reset answer";
+      $display("reset_four_state: %s, rst_n fell %0.3f ns before the capture edge at %0.3f ns, 0x%03x read 0x%08x, %s",
+               phase, capture - fall, capture, address, csr_rdata, answered);
+    end else begin
+      fail($sformatf("0x%03x read 0x%08x, neither the normal 0x%08x nor the reset answer 0x%08x",
+                     address, csr_rdata, normal, answer));
+    end
+    csr_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < 12);
+    if (csr_ack !== 1'b0)
+      fail("csr_ack stayed up after csr_req fell");
+    wait fork;
+    watch(WATCH_CYCLES);
   endtask
 
   initial begin
@@ -265,15 +364,15 @@ module salinas_amo_reset_x_tb;
     // resets from the unknown start, each at its minimum length
     if (!$value$plusargs("power_up=%s", power_up))
       power_up = "both";
-    if (power_up == "both")
+    if (power_up == "both" || power_up == "rst_n_in_read")
       checked = '1;
     else if (power_up == "rst_n")
       checked = 7'b011_1111;
     else if (power_up == "reg_rst_n")
       checked = 7'b100_0000;
     else
-      $fatal(1, "+power_up=%s is none of both, rst_n and reg_rst_n", power_up);
-    phase = (power_up == "both") ? "both resets from power-up" : {power_up, " alone from power-up"};
+      $fatal(1, "+power_up=%s is none of both, rst_n, reg_rst_n and rst_n_in_read", power_up);
+    phase = (checked == '1) ? "both resets from power-up" : {power_up, " alone from power-up"};
     $display("reset_four_state: %s, %0d of %0d control outputs checked", phase, $countones(checked), CONTROLS);
     #0.1;
     rst_n = power_up == "reg_rst_n";
@@ -320,9 +419,37 @@ module salinas_amo_reset_x_tb;
       $display("reset_four_state: %s, %0d edges checked, %0d unknown so far", phase, checks, unknowns);
     end
 
+    // rst_n asserted in a read of TAKEN, then in one of STATUS
+    if (power_up == "rst_n_in_read") begin
+      for (int n = 0; n < TRAFFIC; n++)
+        round_trip(24'h000200 + n);
+      expect_register(12'h010, TRAFFIC + 1);
+      expect_register(12'h004, 32'h0000_0002);
+
+      phase = "rst_n in a read of TAKEN";
+      $display("reset_four_state: %s", phase);
+      read_across_reset(12'h010, TRAFFIC + 1, 32'h0000_0000);
+      expect_register(12'h010, 32'h0000_0000);
+      expect_register(12'h004, 32'h0000_0002);
+      $display("reset_four_state: %s, %0d edges checked, %0d unknown so far", phase, checks, unknowns);
+
+      phase = "rst_n in a read of STATUS";
+      $display("reset_four_state: %s", phase);
+      read_across_reset(12'h004, 32'h0000_0002, 32'h0000_0001);
+      round_trip(24'h000300);
+      expect_register(12'h010, 32'h0000_0001);
+      expect_register(12'h004, 32'h0000_0002);
+      $display("reset_four_state: %s, %0d edges checked, %0d unknown so far", phase, checks, unknowns);
+    end
+
     // result
     watching = 1'b0;
-    expected = (power_up == "both") ? 3 : checked[0];
+    if (power_up == "both")
+      expected = 3;
+    else if (power_up == "rst_n_in_read")
+      expected = TRAFFIC + 2;
+    else
+      expected = checked[0];
     if (l2_operations != expected || returns != expected)
       fail($sformatf("%0d L2 operations and %0d returns, %0d of each expected", l2_operations, returns, expected));
     $display("reset_four_state: %0d of %0d control outputs at %0d edges, %0d unknown, %0d other failures",
