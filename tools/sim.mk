@@ -14,10 +14,19 @@ TOOL_THREADS ?= 4
 #   cp -r rtl build/tbh/xbad/rtl
 #   sed -i "s/^      count <= '0;$/      count <= count;/" build/tbh/xbad/rtl/amo_out_queue.sv
 #   make reset-four-state RESET_X_RTL=build/tbh/xbad/rtl
+#
+# The run rst_n_in_read asserts rst_n 0.05 ns before the clk edge at which the register block
+# captures a read's data, and holds the synchronized reset at X until 0.05 ns after that edge. A read
+# of TAKEN, with a count of 11, and one of STATUS must each return the whole normal value or the whole
+# reset answer. RESET_X_STARTS=rst_n_in_read runs it alone. It was seen to fail on a copy whose read
+# data took the synchronized reset as its select, with TAKEN bits 3, 1 and 0 and STATUS bits 1 and 0 at X:
+#   mkdir -p build/tbh/rdbad && cp -r rtl build/tbh/rdbad/
+#   sed -i "s/answer_normally ? value/rst_n ? value/" build/tbh/rdbad/rtl/amo_reg_block.sv
+#   make reset-four-state RESET_X_RTL=build/tbh/rdbad/rtl RESET_X_STARTS=rst_n_in_read
 RESET_X_RTL ?= rtl
 RESET_X_DIR ?= $(BUILD_DIR)/reset_four_state
 RESET_X_WALL_S ?= 300
-RESET_X_STARTS := both rst_n reg_rst_n
+RESET_X_STARTS := both rst_n reg_rst_n rst_n_in_read
 RESET_X_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RESET_X_FILES = $(patsubst rtl/%,$(RESET_X_RTL)/%,rtl/macros/fakeregfile_128x64.sv \
 	$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/salinas_amo.json"))["files"]))')) \
