@@ -97,30 +97,6 @@ endef
 $(eval $(call synth_level,amo_bank))
 $(eval $(call synth_level,salinas_amo))
 
-# Bank with the ECO's RTL patch, the reference of the metal-only patch, from the base's script and
-# settings. A patch that does not apply exactly stops the build.
-ECO_RTL_PATCH := eco/rtl.patch
-ECO_SOURCES_amo_bank := $(BUILD_DIR)/eco/amo_bank/sources
-SYNTH_DIR_amo_bank_eco := $(BUILD_DIR)/eco/amo_bank/synth
-
-$(SYNTH_DIR_amo_bank_eco)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS_amo_bank) $(ECO_RTL_PATCH),$(call synth_words,amo_bank))
-
-$(SYNTH_DIR_amo_bank_eco)/amo_bank.v $(SYNTH_DIR_amo_bank_eco)/amo_bank.sdc &: $(SYNTH_DIR_amo_bank_eco)/inputs.sha256
-	@echo "synthesis: amo_bank with $(ECO_RTL_PATCH)"
-	@rm -rf $(ECO_SOURCES_amo_bank) $(SYNTH_DIR_amo_bank_eco)/stages $(SYNTH_DIR_amo_bank_eco)/amo_bank.v \
-		$(SYNTH_DIR_amo_bank_eco)/amo_bank.sdc
-	@mkdir -p $(ECO_SOURCES_amo_bank)
-	@cp --parents $(SYNTH_FILES_amo_bank) $(ECO_SOURCES_amo_bank)
-	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES_amo_bank) < $(ECO_RTL_PATCH) || \
-		{ echo "synthesis: $(ECO_RTL_PATCH) does not apply to the bank's sources"; exit 1; }
-	@$(call synth_run,amo_bank,$(SYNTH_DIR_amo_bank_eco),$(ECO_SOURCES_amo_bank))
-	@grep -E "^synth:|FLOW-04[0-2]|SDC-00" $(SYNTH_DIR_amo_bank_eco)/synth.log || true
-	@cat $(SYNTH_DIR_amo_bank_eco)/amo_bank.counts.txt
-
-.PHONY: synth-amo_bank-eco
-synth-amo_bank-eco: $(SYNTH_DIR_amo_bank_eco)/amo_bank.v
-
 # Equivalence of a bank netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with every input one folder below. Scan outputs come off both designs and scan_en is held at 0.
@@ -165,11 +141,3 @@ equiv: equiv-synth
 BANK_LAYOUT_NETLIST ?= $(BUILD_DIR)/amo_bank/results/asap7/amo_bank/base/3_place.v
 BANK_LAYOUT_SYNTH ?= $(BUILD_DIR)/amo_bank/results/asap7/amo_bank/base/1_2_yosys.v
 $(eval $(call equiv_netlist,layout,$(BANK_LAYOUT_NETLIST),$(SYNTH_DIR_amo_bank)/stages,$(BANK_LAYOUT_SYNTH)))
-
-# Bank after the metal-only patch, against the patched RTL. The patched base must come from the
-# current synthesized netlist. It runs without hints, because the base's stages no longer hold in
-# the patched cone. With them the search was still open after 33 minutes, and without them it
-# passed in under two minutes.
-BANK_ECO_NETLIST ?= $(BUILD_DIR)/amo_bank/results/asap7/amo_bank/eco/6_final.v
-$(eval $(call equiv_netlist,eco,$(BANK_ECO_NETLIST),,$(BANK_LAYOUT_SYNTH),$(ECO_SOURCES_amo_bank)))
-$(EQUIV_DIR_eco)/inputs.sha256: $(SYNTH_DIR_amo_bank_eco)/amo_bank.v
