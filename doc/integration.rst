@@ -35,7 +35,9 @@ reports a signed-off build the views come from the best routed database.
    * - ``LEVEL/LEVEL.gds``
      - layout. The top's GDS holds the banks' layout as well.
    * - ``LEVEL/LEVEL.lef``
-     - abstract, with pins, supply straps and blockages
+     - abstract, with pins, supply straps and blockages. The top's abstract
+       gives its M7 shapes as they are and blocks each other layer that it
+       uses over the whole die. The bank's blocks each layer that it uses.
    * - ``LEVEL/LEVEL_slow.lib``, ``_typ``, ``_fast``
      - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C)
@@ -135,9 +137,10 @@ Reserved M7 tracks
 ------------------
 
 The M7 tracks at x = 0.016 + 0.192k um from the die origin are yours over the
-whole block. The block puts no wire, via or strap of any net on them. A
-project check holds the routed layout to this, and to non-leaf clock wire on
-M6 and M7 only.
+whole block. The block puts no wire, via or strap of any net on them, and
+no pin or M7 blockage of the hand-off LEF covers them. Project checks hold
+the routed layout and that LEF to this, and the layout to non-leaf clock
+wire on M6 and M7 only.
 
 Supplies
 --------

@@ -1420,6 +1420,12 @@ project scripts run on the routed levels, outside sign-off:
      - that ``grade-layers`` fails, naming each fault, on copies of the
        routed levels with a clock segment moved off its layers and, at the
        top, a signal moved onto a reserved track
+   * - ``handoff-tracks``
+     - no M7 pin or obstruction of the top's hand-off LEF on a reserved M7
+       track
+   * - ``handoff-tracks-bad``
+     - that ``handoff-tracks`` fails, naming it, on a copy of that LEF with
+       an M7 obstruction added over a reserved track
    * - ``workload-routed``
      - the workload and the three reset runs on the routed netlists of
        both levels, with the same goals as on the RTL

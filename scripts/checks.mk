@@ -57,6 +57,37 @@ $(foreach level,$(LEVELS),$(eval $(call grade_bad_rules,$(level))))
 .PHONY: grade-layers-bad
 grade-layers-bad: $(addprefix grade-layers-bad-,$(LEVELS))
 
+# Reserved M7 tracks in the top's hand-off abstract, its pins and obstructions alike.
+# handoff.mk adds the copied abstract as a prerequisite of both targets, because HANDOFF_DIR is set there,
+# after this file is read.
+.PHONY: handoff-tracks
+handoff-tracks:
+	$(PYTHON_EXE) scripts/check_lef_tracks.py $(HANDOFF_DIR)/salinas_amo/salinas_amo.lef salinas_amo
+
+# Bad copy of the top's abstract with an M7 obstruction over the wire of the reserved track at x = 288.592 um
+# (k = 1503), near the middle of the die. The check must fail on it and name that rectangle.
+HANDOFF_TRACKS_BAD_DIR ?= $(BUILD_DIR)/handoff_tracks_bad
+handoff_tracks_bad_rect := RECT 288.576 123 288.608 124
+
+.PHONY: handoff-tracks-bad
+handoff-tracks-bad:
+	@mkdir -p $(HANDOFF_TRACKS_BAD_DIR)
+	awk '{ print } /^[[:space:]]*OBS[[:space:]]*$$/ && !added { print "    LAYER M7 ;"; print "      $(handoff_tracks_bad_rect) ;"; added = 1 }' \
+	  $(HANDOFF_DIR)/salinas_amo/salinas_amo.lef > $(HANDOFF_TRACKS_BAD_DIR)/salinas_amo.lef
+	@grep -Fq "$(handoff_tracks_bad_rect) ;" $(HANDOFF_TRACKS_BAD_DIR)/salinas_amo.lef || \
+	  { echo "handoff-tracks-bad: FAIL the abstract has no OBS to add the rectangle to"; exit 1; }
+	@echo "handoff-tracks-bad: check of the bad abstract, output in $(HANDOFF_TRACKS_BAD_DIR)/check.log"
+	@if $(PYTHON_EXE) scripts/check_lef_tracks.py $(HANDOFF_TRACKS_BAD_DIR)/salinas_amo.lef salinas_amo \
+	  > $(HANDOFF_TRACKS_BAD_DIR)/check.log 2>&1; then \
+	  grep '^lef_tracks:' $(HANDOFF_TRACKS_BAD_DIR)/check.log; \
+	  echo "handoff-tracks-bad: FAIL the check passed the bad abstract"; exit 1; \
+	fi
+	@grep '^lef_tracks:' $(HANDOFF_TRACKS_BAD_DIR)/check.log
+	@grep -F "FAIL obstruction M7 $(handoff_tracks_bad_rect) (line" $(HANDOFF_TRACKS_BAD_DIR)/check.log | \
+	  grep -Fq "covers the reserved track x = 288.592 um" || \
+	  { echo "handoff-tracks-bad: FAIL no line names $(handoff_tracks_bad_rect)"; exit 1; }
+	@echo "handoff-tracks-bad: ok the check failed on the bad abstract and named the added rectangle"
+
 # The flow's timing beside the last whole sign-off run of each level (SIGNOFF_DIR/LEVEL): the flow's
 # own session after the clock tree, with both corners and estimated wires, and the routed timing of
 # the repair stage, setup at SS and hold at FF in each mode. It prints the 20 worst endpoints of

@@ -148,6 +148,9 @@ $(call handoff_exports,$(1)) $(HANDOFF_SCRATCH)/$(1)/final.odb &: $(call results
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
+# The reserved-track checks of checks.mk read the top's copied abstract
+handoff-tracks handoff-tracks-bad: $(HANDOFF_DIR)/salinas_amo/salinas_amo.lef
+
 # Constraints of a level in one mode and corner
 define handoff_constraint_rules
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SCRATCH)/$(1)/final.odb $(HANDOFF_DIR)/$(1)/$(1).spef \

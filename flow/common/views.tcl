@@ -22,7 +22,35 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 write_timing_model -library_name ${level}_$corner $::env(RESULTS_DIR)/${level}_$corner.lib
+# Close each layer in use over the whole block, but keep the shapes of the layers that the level leaves
+# open to the routing above it
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$level.lef
+  set lef $::env(RESULTS_DIR)/$level.lef
+  if {[info exists ::env(ABSTRACT_OPEN_LAYERS)]} {
+    write_abstract_lef -bloat_factor 0 $lef
+    set occupied {}
+    set source [open $lef]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name] && $name ni $occupied} {
+        lappend occupied $name
+      }
+    }
+    close $source
+
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set closed {}
+    foreach name $occupied {
+      if {$name ni $::env(ABSTRACT_OPEN_LAYERS)} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+          [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+        lappend closed $name
+      }
+    }
+    write_abstract_lef -bloat_factor 0 $lef
+    puts "views: $level abstract with [join $::env(ABSTRACT_OPEN_LAYERS)] open and [join [lsort $closed]] closed"
+  } else {
+    write_abstract_lef -bloat_occupied_layers $lef
+  }
 }
 puts "views: $level at the $corner corner"

@@ -45,6 +45,10 @@ export MACRO_ROWS_HALO_Y = 2
 export M7_STRAP_PITCH = 2.88
 export M7_STRAP_START = 2.000
 
+# The hand-off abstract keeps the top's own M7 shapes, because chip integration routes over the top on
+# the reserved M7 tracks between its straps, and closes every other layer that the top uses.
+export ABSTRACT_OPEN_LAYERS = M7
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M6
