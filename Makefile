@@ -248,26 +248,19 @@ ci-flow: place-amo_bank check-amo_bank
 ci:
 	scripts/ci.sh
 
-# Whole sign-off of each level, bank first, then the ECO's bank, flat timing of the base and of the
-# patched layout, the ECO's top, and the project's own checks of the routed levels and of the ECO.
-# Every step runs, and the target fails if any of them failed.
+# Whole sign-off of each level, bank first, then flat timing and the project's own checks of the routed
+# levels and of the top's hand-off abstract. Every step runs, and the target fails if any of them failed.
 # The steps call make as $(MAKE_COMMAND), never as $(MAKE), because make runs a recipe line that names
 # $(MAKE) even under make -n, and this line would then run the sign-off. The sub-makes still get the
 # flags, the command line's variables and make 4.4's fifo jobserver through MAKEFLAGS.
-ECO_FLAT_TIMING := $(BUILD_DIR)/flat_timing_eco
 .PHONY: signoff
-signoff: all eco-bank eco-top eco-src synth-amo_bank-eco
+signoff: all
 	@failed=""; \
 	for step in "signoff run signoff/amo_bank.toml" "signoff run signoff/salinas_amo.toml" \
-	  "signoff run signoff/amo_bank_eco.toml" \
 	  "$(MAKE_COMMAND) flat-timing" \
-	  "$(MAKE_COMMAND) flat-timing FLAT_BANK_OUT=$(BUILD_DIR)/signoff/amo_bank_eco FLAT_DIR=$(ECO_FLAT_TIMING)" \
-	  "signoff run signoff/salinas_amo_eco.toml" \
 	  "$(MAKE_COMMAND) scan-shift SCAN_STAGE=6_final" "$(MAKE_COMMAND) reset-four-state" "$(MAKE_COMMAND) grade-layers" \
-	  "$(MAKE_COMMAND) grade-layers-bad" "$(MAKE_COMMAND) targets" \
-	  "$(MAKE_COMMAND) targets SIGNOFF_SUFFIX=_eco FINAL_LAYOUT_amo_bank=$(eco_results)/6_final.def FLAT_TIMING=$(ECO_FLAT_TIMING)" \
-	  "$(MAKE_COMMAND) equiv-eco" "$(MAKE_COMMAND) workload-routed" "$(MAKE_COMMAND) workload-refill" \
-	  "$(MAKE_COMMAND) eco-workload-routed"; do \
+	  "$(MAKE_COMMAND) grade-layers-bad" "$(MAKE_COMMAND) handoff-tracks" "$(MAKE_COMMAND) handoff-tracks-bad" \
+	  "$(MAKE_COMMAND) targets" "$(MAKE_COMMAND) workload-routed"; do \
 	  echo "signoff: $$step"; $$step || failed="$$failed, $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed$${failed#,}"; exit 1; fi; \
@@ -277,4 +270,3 @@ signoff: all eco-bank eco-top eco-src synth-amo_bank-eco
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
-include scripts/eco.mk

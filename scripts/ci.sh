@@ -38,8 +38,8 @@ function_lane() {
   # Run the sustained workload with ORDER_ENTRIES at both ends of its accepted range
   step workload-entries make workload-entries
 
-  # The ECO's bench on the patched RTL, with workload_refill and the hold-back case at 14 entries
-  step eco-bench make eco-bench
+  # Simulate the resets in four states, with a read that meets the assertion of rst_n
+  step reset-four-state make reset-four-state
 }
 
 flow_lane() {

@@ -1,5 +1,8 @@
 # Patched copy for the ECO
 
+# The Makefile includes neither this file nor tools/eco.mk, so the bank's metal-only ECO is outside the
+# build and the landing checks. These rules run at commit 3450f9c, where the Makefile included them.
+
 # The copy holds rtl/ and tb/ with every patch of eco/ applied, in this order. The bench opens
 # tests/cases by its path from the root, where every run starts, so the copy needs no tests/.
 ECO_DIR ?= $(BUILD_DIR)/eco

@@ -1,3 +1,5 @@
+# Metal-only ECO of the bank, outside the build: its files are built at commit 3450f9c
+
 include = "signoff/amo_bank.limits.toml"
 design = "designs/amo_bank_eco.json"
 

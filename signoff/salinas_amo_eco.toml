@@ -1,3 +1,5 @@
+# Metal-only ECO of the bank, outside the build: its files are built at commit 3450f9c
+
 include = "signoff/salinas_amo.limits.toml"
 design = "designs/salinas_amo_eco.json"
 
