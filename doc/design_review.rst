@@ -379,8 +379,9 @@ open.
        an all-layer ECO.
      - eco-2: no fill is removed and ``amo_bank_eco``'s ``frozen`` check
        passes (placement and base layers). The spares close every layout
-       check, so the fallback is not made. Open until the released
-       configuration passes.
+       check, so the fallback is not made. The ECO is not released and is
+       outside the build; its configurations run at commit ``3450f9c``.
+       Open.
    * - S3
      - The plan named a path from the return handshake into allocation that
        does not exist: ``free`` is decoded from registers only, and
@@ -415,10 +416,11 @@ open.
      - serious
      - CI runs the ECO's bench and ``workload_refill`` at 14 entries only;
        ``make signoff`` runs 8 and 14 and the routed netlists.
-     - CI runs ``eco-bench`` (``workload_refill`` and the hold-back case at
-       14 entries) in a function lane beside the flow lane; time recorded
-       in ``runs/runs.rst`` under Landing checks. ``make signoff`` runs 8 and
-       14 entries and the routed netlists.
+     - Up to commit ``3450f9c`` CI ran ``eco-bench`` (``workload_refill``
+       and the hold-back case at 14 entries) in a function lane beside the
+       flow lane, and ``make signoff`` ran 8 and 14 entries and the routed
+       netlists; times in ``runs/runs.rst`` under Landing checks. The ECO
+       is now outside the build and CI.
    * - S6
      - The base's refill parks reach 10 cycles because a new word reaches
        the lookup 1 to 4 cycles early while the return crossbar holds a
@@ -434,7 +436,8 @@ open.
        over 9, and 11 at even seeds. ``make park-probe`` shows the head of a
        new word waiting up to 4 cycles for its entry (5 on the base), so
        the base's park was 11, not 10, before the ECO's one cycle. Listed
-       misses in ``signoff/pending``; open.
+       misses in ``signoff/pending`` up to commit ``3450f9c``. Open, and the
+       ECO is not released.
 
 The message and pipeline models are described in the Salinas-AMO protocol
 models.
