@@ -989,9 +989,13 @@ padded to the registers' arrival, and a bank's registers arrived about
 330 ps after its clock pin, against about 230 ps now.
 
 After the top's tree is built, the leaf buffer that drives each bank's clock
-pin alone is resized so that every bank pin lies within 2 ps of the latest
-one. The tree builder had left the pins of ``u_bank2`` and ``u_bank3`` about
-10 ps ahead of the rest.
+pin alone takes the size and threshold flavour that brings the pin nearest
+one target arrival, within 35 ps of transition. The target is the median
+arrival of the top's registers less a bank's mean insertion from its clock
+pin, 215 ps at SS, so that the banks' registers lie about the middle of the
+top's. A bank's own tree is shorter than the top's behind the bank pins, so
+the banks' earliest registers otherwise lead the top's latest by more than
+the skew limit below.
 
 Clock transition is at most 40 ps under the grade. Sign-off holds the
 registers on port paths close to the mean clock arrival, which the port

@@ -9,6 +9,10 @@ export LEVEL_SDC = $(SDC_FILE)
 export CTS_GATED_ARGS = -max_slew 30 -max_skew 30
 export CTS_ARGS = -max_slew 30 -max_skew 30 -clk_nets {clk reg_clk}
 
+# Mean clock insertion of a bank's registers from its clock pin at SS, from the bank's sign-off (215 ps),
+# which sets the arrival that the bank pins are balanced to
+export BANK_CLOCK_INSERTION = 215
+
 export HOLD_SLACK_MARGIN = 10
 
 # Routed repair: setup at SS to this slack, and hold at FF to the hold margin
