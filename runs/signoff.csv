@@ -46,19 +46,19 @@ salinas_amo,bench_cycles,5830
 salinas_amo,bench_park_cycles_max,6
 salinas_amo,bench_return_per_cycle,2
 salinas_amo,bench_take_per_cycle,2
-salinas_amo,cell_area_um2,10345.3
+salinas_amo,cell_area_um2,10283.6
 salinas_amo,core_area_um2,141905
 salinas_amo,die_area_um2,142430
 salinas_amo,excepted_endpoints,4546
 salinas_amo,exceptions,12
-salinas_amo,hold_slack_ns,0.011207
+salinas_amo,hold_slack_ns,0.01112
 salinas_amo,max_delays_ns,11.25
 salinas_amo,period_ns,1.25
-salinas_amo,power_mw,239.304
-salinas_amo,setup_slack_ns,0.064385
+salinas_amo,power_mw,239.307
+salinas_amo,setup_slack_ns,0.056774
 salinas_amo,synth_cells,26538
 salinas_amo,timed_endpoints,35570
-salinas_amo,wire_length_um,1.17522e+06
+salinas_amo,wire_length_um,1.17572e+06
 salinas_amo_eco,bench_bank0_take_share,0.126
 salinas_amo_eco,bench_bank1_take_share,0.126
 salinas_amo_eco,bench_bank2_take_share,0.125
