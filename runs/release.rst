@@ -276,3 +276,41 @@ DRC and LVS of the top among them.
 A first run of the top's configuration under the release bars, on the working build rather than
 this one, failed DRC and LVS as well ("amo_bank is not drawn as in its library"): that build's top
 had been merged with eco-1's bank GDS before eco-2 was routed. It is not counted.
+
+Release 1.2, second run
+-----------------------
+
+release-6 was ``make signoff`` in a clean clone of commit ``25db868``, with the register block's
+mended read and the top's new abstract, at 8 layout threads. ``make all`` (run first, at commit
+``988a5cb``, which differs only in records) rebuilt both levels byte for byte as the working build's
+route-15. The landing checks ran beside it for 22 minutes. Both whole sign-offs passed, the top's
+``record`` check against the figures that signoff-10 had recorded::
+
+    SIGNOFF PASS amo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS salinas_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check passed but ``targets``, which failed on the flat ``clk`` skew at SS::
+
+    targets: FAIL flat skew of func at slow 128.9 ps, over 125 ps
+    targets: FAIL flat skew of shift at slow 128.9 ps, over 125 ps
+
+=============================== ======================================================================
+Step                            Result
+=============================== ======================================================================
+flat timing                     setup +30.7 ps at SS, hold +10.4 ps at FF; ``clk`` from 377.0 ps
+                                (``u_bank3``) to 505.9 ps (the top's page table) at SS, skew 128.9 ps;
+                                83.0 ps at FF
+scan shift, reset four-state    PASS, the four-state runs with ``rst_n_in_read``
+grade layers and the bad copy   PASS; the check failed on the bad copies and named every fault
+``handoff-tracks`` and ``-bad`` PASS on the handed-over LEF (4,329 M7 shapes off 3,006 tracks); the
+                                bad copy failed, naming the added rectangle
+targets                         FAIL on the flat skew alone; SLVT 3.8% and 5.9%, static drop 0.360%
+                                and 0.520%
+``workload-routed``             PASS: 2.000, 2.000 and 6; 2.000, 2.000 and 7
+=============================== ======================================================================
+
+Both levels then passed ``signoff run --release`` on the same build, each with an ``--out`` of its
+own (the top's run beside the steps above). The skew was mended on the working build afterwards
+(``runs/defects.rst``, section Flat skew of the new top), and no clean-clone release run of that
+layout was made.
+

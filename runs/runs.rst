@@ -81,6 +81,15 @@ release-5   ``amo_bank``          sign-off  +30.7     0          +10.4          
 release-5   ``salinas_amo``       sign-off  +91.8     0          +12.6               0     10,418.1             release.rst
 release-5   ``amo_bank``, eco-2   sign-off  +30.7     0          +10.4               0     5,837.8              release.rst
 release-5   both, flat, eco-2     flat      +30.7     0          +10.4                                          release.rst
+route-15    ``salinas_amo``       routed    +64.4     0          +11.2    177       0                          defects.rst
+signoff-10  ``amo_bank``          sign-off  +30.7     0          +10.4               0     5,837.8              defects.rst
+signoff-10  ``salinas_amo``       sign-off  +64.4     0          +11.2               0     10,345.3             defects.rst
+release-6   ``amo_bank``          sign-off  +30.7     0          +10.4               0     5,837.8              release.rst
+release-6   ``salinas_amo``       sign-off  +64.4     0          +11.2               0     10,345.3             release.rst
+release-6   both, flat            flat      +30.7     0          +10.4                                          release.rst
+route-16    ``salinas_amo``       routed    +56.8     0          +11.1               0                          defects.rst
+signoff-11  ``salinas_amo``       sign-off  +56.8     0          +11.1               0     10,283.6             defects.rst
+flat-9      both, flat            flat      +30.7     0          +10.4                                          defects.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
@@ -135,21 +144,23 @@ count, so every later run uses 8 and the count is part of each layout stage's st
 Landing checks
 --------------
 
-``.ci/run`` on a clean clone of commit ``1f44b18`` with an empty home, alone on this machine: 12
-passed, 0 failed, both lanes in 1,009 s (16 min 49 s), within the aim of 20 minutes. The flow lane
-sets the time (bank views 531 s); the function lane, with ``eco-bench`` (25 s), ended first. A run of
-commit ``fff7d5c`` beside the top's sign-off took 1,481 s, and the last landing 1,044 s in the same
-CI. Each step's time::
+``.ci/run`` on a clean clone of commit ``772e1f7`` with an empty home, beside the top's
+``--release`` sign-off of route-16: 12 passed, 0 failed, both lanes in 2,080 s (34 min 40 s). A
+clean clone of commit ``25db868``, beside release-6's sign-off of the top, took 1,336 s. Alone on
+this machine the last measured run, of commit ``1f44b18``, took 1,009 s, within the aim of 20
+minutes. The flow lane sets the time (bank views 1,106 s here, 531 s alone). ``reset-four-state``,
+with the read that meets the assertion of ``rst_n``, took the ECO bench's place in the function lane
+and runs in 2 to 5 s. Each step's time in the run of ``772e1f7``::
 
     [function] ci: model passed in 1 s
-    [flow] ci: flow-bank passed in 140 s
-    [flow] ci: equivalence-bank passed in 8 s
-    [flow] ci: early-bank passed in 92 s
-    [function] ci: function-top passed in 542 s
-    [function] ci: function-bank passed in 123 s
-    [function] ci: workload-entries passed in 6 s
-    [function] ci: eco-bench passed in 25 s
-    [flow] ci: bank-views passed in 531 s
-    [flow] ci: synth-top passed in 18 s
-    [flow] ci: early-top passed in 36 s
-    [flow] ci: flow-top passed in 183 s
+    [flow] ci: flow-bank passed in 277 s
+    [flow] ci: equivalence-bank passed in 16 s
+    [flow] ci: early-bank passed in 154 s
+    [function] ci: function-top passed in 906 s
+    [function] ci: function-bank passed in 254 s
+    [function] ci: workload-entries passed in 16 s
+    [function] ci: reset-four-state passed in 5 s
+    [flow] ci: bank-views passed in 1106 s
+    [flow] ci: synth-top passed in 46 s
+    [flow] ci: early-top passed in 90 s
+    [flow] ci: flow-top passed in 390 s
