@@ -194,6 +194,12 @@ module salinas_amo_tb;
   localparam int FULL_SAME_WORD_CYCLES = 4;
 
   full_word_t full_words[int];
+  string full_label;
+  bit full_hold_back;
+  int full_reject_period;
+  int full_reject_base;
+  int full_reject_step;
+  int full_slots[2];
   int full_live[$];
   int full_bank_words[8];
   int full_page_words[8];
@@ -965,7 +971,7 @@ module salinas_amo_tb;
       first_taken = board.page_first_taken[page];
     if (board.page_last_notice.exists(page))
       last_notice = board.page_last_notice[page];
-    $display("workload_full: word %012x of bank %0d, %0d atomics, %0d L2 operations, page %09x taken first at %0d, last notice at %0d",
+    $display("%s: word %012x of bank %0d, %0d atomics, %0d L2 operations, page %09x taken first at %0d, last notice at %0d", full_label,
              full_words[word].address, full_words[word].bank, full_words[word].sent,
              board.operations_on(full_words[word].address), page, first_taken, last_notice);
     if (board.order0.exists(key))
@@ -1044,6 +1050,14 @@ module salinas_amo_tb;
     int word;
     int chosen;
     int fewest;
+
+    // take a slot now and then for a malformed request, which keeps the port's reject register busy
+    full_slots[port]++;
+    if (full_reject_period > 0 && full_slots[port] % full_reject_period == 0) begin
+      void'(send(port, 8'h0C, word_address(full_page, 4 * port, 0), 64'h0, 64'h0, 0));
+      return;
+    end
+
     for (int n = 0; n < 8; n++) begin
       bank = (full_birth_bank + n) % 8;
       if (full_bank_words[bank] < full_word_limit) begin
@@ -1091,6 +1105,13 @@ module salinas_amo_tb;
             full_words_max[bank] = full_bank_words[bank];
       end
       full_retire();
+
+      // With every bank returning, both reject registers in the round robin bring a bank's return
+      // offer to the 9 cycles that the crossbar allows at most, against 7 for the banks alone. A
+      // reject every 10 to 24 slots, the period changed every 256 cycles, keeps them there and seldom
+      // holds up the atomics behind it.
+      if (full_hold_back)
+        full_reject_period = full_reject_base + full_reject_step * int'((cycle / 256) % 8);
       if (cycle - full_page_start >= full_page_cycles) begin
         full_page++;
         full_page_start = cycle;
@@ -1180,7 +1201,11 @@ module salinas_amo_tb;
   // the returns at the ports show that a replay is about to free an entry, so its first atomic
   // reaches stage L just after the free, and every other atomic joins an open word. A page's notice
   // comes a fixed delay after its first atomic, and a new page starts every few cycles.
-  task automatic test_workload_full();
+  // With refill set, a word retires one return earlier, so that a new word can reach stage L before
+  // its entry is free and wait there. With hold_back set as well, both ports also send malformed
+  // requests, whose returns compete with the banks' at the return crossbar, and the run reports only
+  // its park figure, since the rejects take port slots.
+  task automatic run_full_table(string label, bit refill, bit hold_back);
     int warm_cycles;
     int window_cycles;
     longint window_start;
@@ -1205,9 +1230,17 @@ module salinas_amo_tb;
     longint bank_returned[8];
 
     warm_cycles = 1024;
-    window_cycles = 4096;
+    window_cycles = hold_back ? 2048 : 4096;
+    full_label = label;
+    full_hold_back = hold_back;
+    full_reject_period = 0;
+    full_reject_base = 10;
+    full_reject_step = 2;
+    void'($value$plusargs("reject_base=%d", full_reject_base));
+    void'($value$plusargs("reject_step=%d", full_reject_step));
+    full_slots = '{default: 0};
     full_word_limit = ORDER_ENTRIES;
-    full_returns_left = FULL_RETURNS_INSIDE;
+    full_returns_left = refill ? FULL_RETURNS_INSIDE + 1 : FULL_RETURNS_INSIDE;
 
     // A bank takes a quarter of an atomic a cycle, so a notice 28 cycles an entry after a page's
     // first atomic gives words of about eight atomics. That is enough for the retire rule and
@@ -1221,7 +1254,7 @@ module salinas_amo_tb;
     void'($value$plusargs("returns_left=%d", full_returns_left));
     void'($value$plusargs("notice_delay=%d", full_notice_delay));
     void'($value$plusargs("page_cycles=%d", full_page_cycles));
-    $display("workload_full: ORDER_ENTRIES %0d, %0d words a bank, a word retired at %0d returns outstanding, notice %0d cycles after a page's first atomic, a new page every %0d cycles",
+    $display("%s: ORDER_ENTRIES %0d, %0d words a bank, a word retired at %0d returns outstanding, notice %0d cycles after a page's first atomic, a new page every %0d cycles", full_label,
              ORDER_ENTRIES, full_word_limit, full_returns_left, full_notice_delay, full_page_cycles);
 
     quiet_environment();
@@ -1234,7 +1267,7 @@ module salinas_amo_tb;
     full_bank_words = '{default: 0};
     full_page_words = '{default: 0};
     full_word_count = 0;
-    full_page = page_t'(36'h50000);
+    full_page = hold_back ? page_t'(36'h58000) : page_t'(36'h50000);
     full_page_start = cycle;
     full_birth_bank = 0;
     full_step = '{default: 0};
@@ -1260,7 +1293,7 @@ module salinas_amo_tb;
     full_words_max = '{default: 0};
     board.measuring = 1'b1;
     full_measuring = 1'b1;
-    $display("workload_full: window opens at cycle %0d", cycle);
+    $display("%s: window opens at cycle %0d", full_label, cycle);
     wait_cycles(window_cycles);
     window_end = cycle;
     full_measuring = 1'b0;
@@ -1278,25 +1311,26 @@ module salinas_amo_tb;
     // throughput and what stalled
     take_rate = real'(takes) / real'(window_end - window_start);
     return_rate = real'(returns) / real'(window_end - window_start);
-    $display("workload_full: window of %0d cycles, %0d taken, %0d returned", window_end - window_start, takes,
+    $display("%s: window of %0d cycles, %0d taken, %0d returned", full_label, window_end - window_start, takes,
              returns);
-    $display("workload_full: %0d new words and %0d L2 operations in the window, %0.2f atomics a word, mean park time %0.1f cycles",
+    $display("%s: %0d new words and %0d L2 operations in the window, %0.2f atomics a word, mean park time %0.1f cycles", full_label,
              full_births, operations, real'(takes) / real'(full_births > 0 ? full_births : 1),
              real'(board.park_time_sum) / real'(board.park_time_count > 0 ? board.park_time_count : 1));
-    $display("workload_full: a request port offered and not ready in %0d cycles, no atomic to offer in %0d port slots",
+    $display("%s: a request port offered and not ready in %0d cycles, no atomic to offer in %0d port slots", full_label,
              full_stalls, full_gaps);
-    report_bank_shares("workload_full", bank_taken, bank_returned, takes, returns);
+    if (!hold_back)
+      report_bank_shares(full_label, bank_taken, bank_returned, takes, returns);
 
     // The table is rebuilt once every word of the window has returned.
-    wait_idle(8000, "workload_full");
+    wait_idle(8000, full_label);
     full_table_from_ports(window_start, window_end);
     full_share_min = 1.0;
     words_max = 0;
     table_max = 0;
-    $display("workload_full: bank  words at most  entries in use mean  at most  window at %0d", ORDER_ENTRIES);
+    $display("%s: bank  words at most  entries in use mean  at most  window at %0d", full_label, ORDER_ENTRIES);
     for (int bank = 0; bank < 8; bank++) begin
       full_share = real'(full_table_full[bank]) / real'(window_end - window_start);
-      $display("workload_full: %4d %14d %20.2f %8d %9.1f%%", bank, full_words_max[bank],
+      $display("%s: %4d %14d %20.2f %8d %9.1f%%", full_label, bank, full_words_max[bank],
                real'(full_table_sum[bank]) / real'(window_end - window_start), full_table_max[bank],
                100.0 * full_share);
       if (full_share < full_share_min)
@@ -1310,26 +1344,37 @@ module salinas_amo_tb;
     // Hold the table full for most of the window, to the words it has, and to the stimulus. The share
     // was seen to fail with +live_words=4 and +notice_delay=48 at both sizes, the word count with
     // +live_words=9 at 8 entries, the rebuilt table with +returns_left=8 at both sizes, and the offer
-    // count with +notice_delay=12, which left no open word to join.
-    if (full_share_min < FULL_SHARE_MIN)
-      board.error($sformatf("workload_full: a bank had all %0d entries in use in only %0.1f%% of the window, under %0.0f%%",
+    // count with +notice_delay=12, which left no open word to join. The hold-back case, whose rejects
+    // thin out the atomics, only shows its share.
+    if (full_share_min < FULL_SHARE_MIN && !hold_back)
+      board.error($sformatf("%s: a bank had all %0d entries in use in only %0.1f%% of the window, under %0.0f%%", full_label,
                             ORDER_ENTRIES, 100.0 * full_share_min, 100.0 * FULL_SHARE_MIN));
     if (words_max > ORDER_ENTRIES)
-      board.error($sformatf("workload_full: a bank held %0d words, more than its %0d entries", words_max,
+      board.error($sformatf("%s: a bank held %0d words, more than its %0d entries", full_label, words_max,
                             ORDER_ENTRIES));
-    if (table_max > ORDER_ENTRIES)
-      board.error($sformatf("workload_full: a new word reached stage L with all %0d entries of its bank in use",
+    if (table_max > ORDER_ENTRIES && refill)
+      $display("%s: a new word reached stage L with all %0d entries of its bank in use, as the earlier start allows",
+               full_label, ORDER_ENTRIES);
+    else if (table_max > ORDER_ENTRIES)
+      board.error($sformatf("%s: a new word reached stage L with all %0d entries of its bank in use", full_label,
                             ORDER_ENTRIES));
     if (full_gaps > 0)
-      board.error($sformatf("workload_full: no atomic to offer in %0d port slots of the window", full_gaps));
+      board.error($sformatf("%s: no atomic to offer in %0d port slots of the window", full_label, full_gaps));
 
-    $display("FIGURE take_per_cycle %0.3f", take_rate);
-    $display("FIGURE return_per_cycle %0.3f", return_rate);
-    $display("FIGURE park_cycles_max %0d", park_max[4:0]);
-    for (int bank = 0; bank < 8; bank++)
-      $display("FIGURE bank%0d_take_share %0.3f", bank, real'(bank_taken[bank]) / real'(takes > 0 ? takes : 1));
-    $display("FIGURE live_words_max %0d", table_max);
-    $display("FIGURE full_window_share_min %0.3f", full_share_min);
+    // The rebuilt table counts a refill word from the first lookup that it waits at, so the bench's own
+    // count of words stands in for the table there. The hold-back case gives its park figure alone,
+    // under a name of its own, since its rejects take port slots.
+    if (hold_back) begin
+      $display("FIGURE hold_back_park_cycles_max %0d", park_max[4:0]);
+    end else begin
+      $display("FIGURE take_per_cycle %0.3f", take_rate);
+      $display("FIGURE return_per_cycle %0.3f", return_rate);
+      $display("FIGURE park_cycles_max %0d", park_max[4:0]);
+      for (int bank = 0; bank < 8; bank++)
+        $display("FIGURE bank%0d_take_share %0.3f", bank, real'(bank_taken[bank]) / real'(takes > 0 ? takes : 1));
+      $display("FIGURE live_words_max %0d", refill ? words_max : table_max);
+      $display("FIGURE full_window_share_min %0.3f", full_share_min);
+    end
 
     // A word with a second L2 operation took a second entry, which the count of words missed. With
     // +live_words=9 at 8 entries, 564 words failed, their joins held in the intake behind a new word
@@ -1341,12 +1386,28 @@ module salinas_amo_tb;
           full_describe(word);
         split_words++;
       end
-    $display("workload_full: %0d words, %0d of them with other than one L2 operation", full_word_count,
+    $display("%s: %0d words, %0d of them with other than one L2 operation", full_label, full_word_count,
              split_words);
     if (split_words > 0)
-      board.error($sformatf("workload_full: %0d words took more than one entry", split_words));
+      board.error($sformatf("%s: %0d words took more than one entry", full_label, split_words));
     board.close_words();
-    check_idle_registers("workload_full");
+    check_idle_registers(full_label);
+    full_hold_back = 1'b0;
+    full_reject_period = 0;
+  endtask
+
+  task automatic test_workload_full();
+    run_full_table("workload_full", 1'b0, 1'b0);
+  endtask
+
+  // New words start at seven returns left, one earlier than in workload_full
+  task automatic test_workload_refill();
+    run_full_table("workload_refill", 1'b1, 1'b0);
+  endtask
+
+  // Refill at full tables while rejects hold the banks' returns back at the crossbar
+  task automatic test_hold_back();
+    run_full_table("hold_back", 1'b1, 1'b1);
   endtask
 
   // register map, one atomic, FP32 pairs and chains from the reference model
@@ -3062,6 +3123,8 @@ module salinas_amo_tb;
     case (test_name)
       "workload": test_workload();
       "workload_full": test_workload_full();
+      "workload_refill": test_workload_refill();
+      "hold_back": test_hold_back();
       "directed": test_directed();
       "pipeline": test_pipeline();
       "order": test_order();
