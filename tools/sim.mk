@@ -110,16 +110,14 @@ bench_verdict = grep -E "^(workload(_full|_refill)?:|entry_reuse:|reuse behind|F
 		echo "$(2): FAIL, exit $$status without a clean BENCH PASS, log in $(1)"; failed=1; \
 	fi
 
-# Park misses listed in signoff/pending: a row park:TEST:ENTRIES FIGURE, then its reason. A run of TEST at
+# Park misses listed in signoff/pending: a row park-TEST-ENTRIES FIGURE, then its reason. A run of TEST at
 # ENTRIES whose park figure is over WORKLOAD_PARK_MAX is a listed miss when the figure is at most the
 # listed FIGURE, and fails when it is over it. A listed row whose run meets the bound fails too, so
-# that a row is taken out once the miss is gone. The awk programs below read these pairs. Both ways
-# were seen to fail at commit 3450f9c, with the ECO's bench of tools/eco.mk: on the base RTL
-# (workload_refill 11 and hold-back 12, over the listed 10 and 11) and with a bound that the runs meet
-# (rows that must go):
-#   make eco-bench ECO_RTL=rtl
-#   make eco-bench WORKLOAD_PARK_MAX=11
-PARK_LISTED := $(shell awk '$$1 ~ /^park:[a-z_]+:[0-9]+$$/ && $$2 ~ /^[0-9]+$$/ { printf " %s=%s", $$1, $$2 }' signoff/pending 2>/dev/null)
+# that a row is taken out once the miss is gone. The awk programs below read these pairs from
+# PENDING_FILE. Both ways were seen to fail with make park-contention (below): with every listed
+# figure one cycle lower, and with a bound that the runs meet (rows that must go).
+PENDING_FILE ?= signoff/pending
+PARK_LISTED := $(shell awk '$$1 ~ /^park-[a-z_]+-[0-9]+$$/ && $$2 ~ /^[0-9]+$$/ { printf " %s=%s", $$1, $$2 }' $(PENDING_FILE) 2>/dev/null)
 park_listed_awk = \
 	function listed_figure(key,   n, i, pair, parts) { \
 		n = split(listed, pair, " "); \
@@ -129,22 +127,22 @@ park_listed_awk = \
 	function judge_park(label, what, key, park,   allowed) { \
 		allowed = listed_figure(key); \
 		if (park <= park_max) { \
-			if (allowed >= 0) { printf "%s: FAIL, %s meets %s cycles, so signoff/pending row %s must go\n", label, what, park_max, key; return 1 } \
+			if (allowed >= 0) { printf "%s: FAIL, %s meets %s cycles, so %s row %s must go\n", label, what, park_max, pending, key; return 1 } \
 			return 0; \
 		} \
 		if (allowed >= 0 && park <= allowed) { \
-			printf "%s: MISS, %s %d cycles over %s, listed in signoff/pending as %s at %d\n", label, what, park, park_max, key, allowed; \
+			printf "%s: MISS, %s %d cycles over %s, listed in %s as %s at %d\n", label, what, park, park_max, pending, key, allowed; \
 			return 0; \
 		} \
 		printf "%s: FAIL, %s %d cycles over %s cycles%s\n", label, what, park, park_max, \
-			(allowed >= 0 ? sprintf(" and over the %d listed in signoff/pending as %s", allowed, key) : ""); \
+			(allowed >= 0 ? sprintf(" and over the %d listed in %s as %s", allowed, pending, key) : ""); \
 		return 1; \
 	}
 
 # Hold the figures and window counts of workload run TEST in LOG to the bounds, at ENTRIES entries
 # (default the built 14): $(call workload_figures,LOG,LABEL,TEST[,ENTRIES])
 workload_figures = awk -v label="$(2)" -v test="$(3)" -v take_min=$(WORKLOAD_TAKE_MIN) -v return_min=$(WORKLOAD_RETURN_MIN) \
-	-v park_max=$(WORKLOAD_PARK_MAX) -v entries=$(or $(4),14) -v listed="$(PARK_LISTED)" ' \
+	-v park_max=$(WORKLOAD_PARK_MAX) -v entries=$(or $(4),14) -v listed="$(PARK_LISTED)" -v pending=$(PENDING_FILE) ' \
 	$(park_listed_awk) \
 	BEGIN { \
 		count = split("take_per_cycle return_per_cycle park_cycles_max" \
@@ -167,7 +165,7 @@ workload_figures = awk -v label="$(2)" -v test="$(3)" -v take_min=$(WORKLOAD_TAK
 			label, take, back, park, taken, returned, window; \
 		if (take < take_min || taken / window < take_min) { printf "%s: FAIL, take under %s a cycle\n", label, take_min; bad = 1 } \
 		if (back < return_min || returned / window < return_min) { printf "%s: FAIL, return under %s a cycle\n", label, return_min; bad = 1 } \
-		if (judge_park(label, "park", "park:" test ":" entries, park)) bad = 1; \
+		if (judge_park(label, "park", "park-" test "-" entries, park)) bad = 1; \
 		exit bad; \
 	}' $(1) || failed=1
 
@@ -215,6 +213,115 @@ workload-entries:
 		done; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "workload-entries: PASS"; else echo "workload-entries: FAIL"; exit 1; fi
+
+# Parks under contention, on copies of the RTL at each size of CONTENTION_CASES (TEST:ENTRIES), each
+# case at every seed of CONTENTION_SEEDS. workload_refill starts a new word at seven returns left, one
+# return earlier than workload_full, so that new words reach stage L before their entries are free.
+# hold_back does the same while malformed requests keep both reject registers competing at the return
+# crossbar, with tb/amo_tb_return_hold.sv bound into every bank. Each run needs a clean BENCH PASS and
+# its park figure printed once, workload_refill its take and return rates as well, and hold_back a
+# return hold line from all eight banks. A case's park figure is the most over its seeds, judged with
+# judge_park above, and at least one hold_back run must have held a bank's return back for
+# CONTENTION_HOLD_BACK_CYCLES while a new word waited at a full table, which is the longest offer that
+# the return crossbar allows with both reject registers competing.
+#
+# The target was seen to fail with every listed figure one cycle lower, with a bound that the runs
+# meet, and with a hold-back bar of 10 cycles:
+#   awk '$1 ~ /^park-/ { $2 = $2 - 1 } 1' signoff/pending > build/pending_lower
+#   make park-contention PENDING_FILE=build/pending_lower
+#   make park-contention WORKLOAD_PARK_MAX=15
+#   make park-contention CONTENTION_HOLD_BACK_CYCLES=10
+CONTENTION_DIR ?= $(BUILD_DIR)/park_contention
+CONTENTION_CASES ?= workload_refill:8 workload_refill:14 hold_back:14
+CONTENTION_SEEDS ?= $(shell seq 1 16)
+CONTENTION_HOLD_BACK_CYCLES ?= 9
+CONTENTION_MEASURE := tb/amo_tb_return_hold.sv
+
+# Judge the runs of one case in LOGS: $(call contention_verdict,LOGS,LABEL,TEST,ENTRIES)
+contention_verdict = awk -v label="$(2)" -v test="$(3)" -v entries="$(4)" -v take_min=$(WORKLOAD_TAKE_MIN) \
+	-v return_min=$(WORKLOAD_RETURN_MIN) -v park_max=$(WORKLOAD_PARK_MAX) -v hold=$(CONTENTION_HOLD_BACK_CYCLES) \
+	-v listed="$(PARK_LISTED)" -v pending=$(PENDING_FILE) ' \
+	$(park_listed_awk) \
+	function close_run(   seed, figure, names, count, i, line) { \
+		if (file == "") return; \
+		runs++; \
+		seed = file; sub(/.*_seed/, "", seed); sub(/\.log$$/, "", seed); \
+		figure = (test == "hold_back") ? "hold_back_park_cycles_max" : "park_cycles_max"; \
+		count = split(figure (test == "hold_back" ? "" : " take_per_cycle return_per_cycle"), names, " "); \
+		for (i = 1; i <= count; i++) \
+			if (seen[names[i]] != 1 || value[names[i]] !~ /^[0-9]+(\.[0-9]+)?$$/) { \
+				printf "%s, seed %s: FAIL, FIGURE %s printed %d times\n", label, seed, names[i], seen[names[i]]; bad = 1; return; \
+			} \
+		park = value[figure] + 0; \
+		if (park > most) { most = park; most_seed = seed } \
+		line = sprintf("%s, seed %s: park %d cycles", label, seed, park); \
+		if (test != "hold_back") { \
+			line = line sprintf(", take %.3f and return %.3f a cycle", value["take_per_cycle"], value["return_per_cycle"]); \
+			if (window + 0 <= 0) { printf "%s, seed %s: FAIL, no window summary\n", label, seed; bad = 1 } \
+			else if (value["take_per_cycle"] < take_min || taken / window < take_min || \
+			         value["return_per_cycle"] < return_min || returned / window < return_min) { \
+				printf "%s, seed %s: FAIL, take or return under %s and %s a cycle\n", label, seed, take_min, return_min; bad = 1 } \
+		} else { \
+			line = line sprintf(", return held back %d cycles at most while a new word waited", waiting); \
+			if (banks != 8) { printf "%s, seed %s: FAIL, return hold lines from %d banks, not 8\n", label, seed, banks; bad = 1 } \
+			if (waiting > waiting_most) waiting_most = waiting; \
+		} \
+		print line; \
+	} \
+	FNR == 1 { close_run(); file = FILENAME; delete seen; delete value; window = 0; banks = 0; waiting = 0 } \
+	$$1 == "FIGURE" { seen[$$2]++; value[$$2] = $$3 } \
+	$$1 == test ":" && /: window of [0-9]+ cycles, [0-9]+ taken, [0-9]+ returned$$/ { window = $$4; taken = $$6; returned = $$8 } \
+	$$1 == "return" && $$2 == "hold:" { banks++; if ($$8 + 0 > waiting) waiting = $$8 + 0 } \
+	END { \
+		close_run(); \
+		if (runs == 0) { printf "%s: FAIL, no runs\n", label; exit 1 } \
+		printf "%s: park at most %d cycles over %d seeds (seed %s)\n", label, most, runs, most_seed; \
+		if (judge_park(label, "park", "park-" test "-" entries, most)) bad = 1; \
+		if (test == "hold_back" && waiting_most < hold) { \
+			printf "%s: FAIL, no run held a return back %d cycles while a new word waited at a full table\n", label, hold; bad = 1 } \
+		exit bad; \
+	}' $(1) || failed=1
+
+.PHONY: park-contention
+park-contention:
+	@echo "park-contention: $(CONTENTION_CASES) at seeds $(firstword $(CONTENTION_SEEDS)) to $(lastword $(CONTENTION_SEEDS))"
+	@rm -rf $(CONTENTION_DIR)
+	@mkdir -p $(CONTENTION_DIR)
+	@for file in $(WORKLOAD_BENCH_FILES) $(CONTENTION_MEASURE) $(addprefix rtl/,$(ENTRIES_FILES)); do \
+		test -f $$file || { echo "park-contention: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@test -n "$(WORKLOAD_KIT_MODELS)" || { echo "park-contention: FAIL, no cell models in $(PLATFORM_DIR)"; exit 1; }
+	@test -n "$(CONTENTION_SEEDS)" || { echo "park-contention: FAIL, no seeds"; exit 1; }
+	@package=$$(cd rtl && grep -l "^ *localparam int ORDER_ENTRIES = [0-9]*;" *.sv); \
+	test $$(echo $$package | wc -w) -eq 1 || { echo "park-contention: FAIL, ORDER_ENTRIES set in '$$package'"; exit 1; }; \
+	failed=0; \
+	for case in $(CONTENTION_CASES); do \
+		test=$${case%%:*}; entries=$${case##*:}; \
+		copy=$(CONTENTION_DIR)/entries_$$entries; \
+		if [ ! -d $$copy/rtl ]; then \
+			mkdir -p $$copy; \
+			cp -r rtl $$copy/rtl; \
+			sed -i -E "s/^( *localparam int ORDER_ENTRIES = )[0-9]+;/\1$$entries;/" $$copy/rtl/$$package; \
+		fi; \
+		if ! grep -q "^ *localparam int ORDER_ENTRIES = $$entries;" $$copy/rtl/$$package; then \
+			echo "park-contention: FAIL, $$copy/rtl/$$package does not set ORDER_ENTRIES to $$entries"; failed=1; continue; \
+		fi; \
+		label="park-contention: $$test at $$entries entries"; \
+		start=$$(date +%s); \
+		for seed in $(CONTENTION_SEEDS); do \
+			log=$$copy/$${test}_seed$$seed.log; \
+			$(WORKLOAD_SIM) $(addprefix $$copy/rtl/,$(ENTRIES_FILES)) $(WORKLOAD_BENCH_FILES) $(CONTENTION_MEASURE) \
+				+test=$$test +seed=$$seed +period_ns=$(WORKLOAD_PERIOD_NS) < /dev/null > $$log 2>&1; \
+			status=$$?; \
+			if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+				grep -iE "error|fatal" $$log | head -6; \
+				echo "$$label, seed $$seed: FAIL, exit $$status without a clean BENCH PASS, log in $$log"; failed=1; \
+			fi; \
+		done; \
+		echo "$$label: $(words $(CONTENTION_SEEDS)) runs in $$(( $$(date +%s) - start )) s"; \
+		$(call contention_verdict,$$(ls $$copy/$${test}_seed*.log | sort -V),$$label,$$test,$$entries); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "park-contention: PASS"; else echo "park-contention: FAIL"; exit 1; fi
 
 # Both workload runs and the reset tests on the routed top with the routed bank in place of each bank
 # macro, with the kit's zero-delay cell models and the park store's model. The kit models RVT cells
