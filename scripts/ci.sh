@@ -40,6 +40,9 @@ function_lane() {
 
   # Simulate the resets in four states, with a read that meets the assertion of rst_n
   step reset-four-state make reset-four-state
+
+  # Hold the parks of the refill load and the hold-back case to their listed figures
+  step park-contention make park-contention
 }
 
 flow_lane() {
@@ -69,8 +72,8 @@ sleep 1
 
 passed=$(grep -c '^pass ' "${results}")
 failed=$(grep -c '^FAIL ' "${results}")
-# Five steps in the function lane and seven in the flow lane; a step that never reported fails
-expected=12
+# Six steps in the function lane and seven in the flow lane; a step that never reported fails
+expected=13
 if [ $((passed + failed)) -ne "${expected}" ]; then
   echo "ci: FAIL, $((passed + failed)) of ${expected} steps reported"
   failed=$((failed + expected - passed - failed))
