@@ -420,24 +420,24 @@ open.
        and the hold-back case at 14 entries) in a function lane beside the
        flow lane, and ``make signoff`` ran 8 and 14 entries and the routed
        netlists; times in ``runs/runs.rst`` under Landing checks. The ECO
-       is now outside the build and CI.
+       is now outside the build and CI. CI and ``make signoff`` run
+       ``park-contention`` on the release's RTL instead: the refill load at
+       8 and 14 entries and the hold-back case at 14, each at 16 seeds, in
+       about a minute. Closed.
    * - S6
-     - The base's refill parks reach 10 cycles because a new word reaches
-       the lookup 1 to 4 cycles early while the return crossbar holds a
-       return back for up to 7 cycles. The ECO gains one cycle, so one more
-       cycle of hold-back would fail the goal of 9.
+     - Under the refill load a new word reaches the lookup before its
+       entry is freed, while the return crossbar holds the bank's return
+       back. The ECO gains one cycle, which leaves no margin under the goal
+       of 9 if the hold-back grows.
      - moderate
      - A directed case holds a bank's return back for the longest time that
        the crossbar allows while new words meet a full table, at the bar of
        9 cycles, listed as a miss if it fails.
-     - ``entry_reuse`` in the ECO's bench holds a return back for 9 cycles
-       while new words wait at a full table: it parks 11 cycles on the
-       patched RTL (12 on the base), and ``workload_refill`` 10 (11), both
-       over 9, and 11 at even seeds. ``make park-probe`` shows the head of a
-       new word waiting up to 4 cycles for its entry (5 on the base), so
-       the base's park was 11, not 10, before the ECO's one cycle. Listed
-       misses in ``signoff/pending`` up to commit ``3450f9c``. Open, and the
-       ECO is not released.
+     - ``+test=hold_back`` holds a return back for 9 cycles while new
+       words wait at a full table. The ECO parked both loads past 9
+       (``runs/eco.rst``) and is not released. The release has no
+       same-cycle reuse, and ``make park-contention`` holds its parks to
+       the misses listed in ``signoff/pending``. Open.
 
 The message and pipeline models are described in the Salinas-AMO protocol
 models.

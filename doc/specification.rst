@@ -1343,6 +1343,12 @@ these tests.
    * - ``+test=workload_full``
      - the sustained workload with every ordering-table entry of every bank
        in use, at the same goals
+   * - ``+test=workload_refill``
+     - the same with each new word started one return earlier, so that it
+       can reach the lookup before its entry is free
+   * - ``+test=hold_back``
+     - the refill load while malformed requests hold the banks' returns back
+       at the return crossbar for as long as it allows
    * - ``+test=directed``
      - the register map, one atomic and a reject, FP32 pairs and mixed
        chains checked bit for bit against the reference model, ``STATUS``
@@ -1460,6 +1466,22 @@ returns at the ports and fails the run when a bank had a free entry for more
 than 15% of the window, or when a new word reached the lookup
 with no entry free. It gives 2.0, 2.0 and 7 at both sizes, with every table
 full for at least 86.7% of the window.
+
+``+test=workload_refill`` starts a new word at seven returns left, so that
+its first atomic can reach the lookup before the entry is freed and wait
+there. ``+test=hold_back`` runs the same load while both request ports send a
+malformed request every 10 to 24 slots. Both reject registers then compete
+with the banks at the return crossbar, which holds a bank's return back for
+up to 9 cycles while a new word waits at a full table. The measure of that
+hold-back (``tb/amo_tb_return_hold.sv``) looks inside the banks, so only the
+project's target binds it. These waits are contention, which the parking
+bound leaves open, and both loads are held to 9 cycles as a goal. The
+release, which has no same-cycle reuse of a freed entry, misses it.
+``park-contention``, in CI and in ``make signoff``, runs the refill load at 8
+and 14 entries and the hold-back case at 14, each at seeds 1 to 16. It holds
+the longest park of each to the figure that ``signoff/pending`` lists and
+needs one hold-back run in which a return waited the crossbar's 9 cycles
+while a new word waited.
 
 The page and notice protocol and the park pipeline are model-checked, as the
 Salinas-AMO protocol models describe. Each counterexample is also a

@@ -90,6 +90,7 @@ release-6   both, flat            flat      +30.7     0          +10.4          
 route-16    ``salinas_amo``       routed    +56.8     0          +11.1               0                          defects.rst
 signoff-11  ``salinas_amo``       sign-off  +56.8     0          +11.1               0     10,283.6             defects.rst
 flat-9      both, flat            flat      +30.7     0          +10.4                                          defects.rst
+park-1      ``salinas_amo``, RTL  bench     n/a       n/a        n/a                                            contention.rst
 =========== ===================== ========= ========= ========== ======== ========= ===== ==================== ===========================
 
 The overflow of place-2 is a global-route check of the top's spine, at 75.6 um high. From route-1
