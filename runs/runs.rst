@@ -145,23 +145,22 @@ count, so every later run uses 8 and the count is part of each layout stage's st
 Landing checks
 --------------
 
-``.ci/run`` on a clean clone of commit ``772e1f7`` with an empty home, beside the top's
-``--release`` sign-off of route-16: 12 passed, 0 failed, both lanes in 2,080 s (34 min 40 s). A
-clean clone of commit ``25db868``, beside release-6's sign-off of the top, took 1,336 s. Alone on
-this machine the last measured run, of commit ``1f44b18``, took 1,009 s, within the aim of 20
-minutes. The flow lane sets the time (bank views 1,106 s here, 531 s alone). ``reset-four-state``,
-with the read that meets the assertion of ``rst_n``, took the ECO bench's place in the function lane
-and runs in 2 to 5 s. Each step's time in the run of ``772e1f7``::
+``.ci/run`` on a clean clone of commit ``8f57956`` with an empty home, alone on this machine: 13
+passed, 0 failed, both lanes in 939 s, within the aim of 20 minutes. ``park-contention`` joined the
+function lane and takes about a minute. The flow lane sets the time. The run of commit ``772e1f7``,
+beside the top's ``--release`` sign-off of route-16, took 2,080 s, mostly in the bank views (1,106 s
+there). Each step's time in the run of ``8f57956``::
 
     [function] ci: model passed in 1 s
-    [flow] ci: flow-bank passed in 277 s
-    [flow] ci: equivalence-bank passed in 16 s
-    [flow] ci: early-bank passed in 154 s
-    [function] ci: function-top passed in 906 s
-    [function] ci: function-bank passed in 254 s
-    [function] ci: workload-entries passed in 16 s
-    [function] ci: reset-four-state passed in 5 s
-    [flow] ci: bank-views passed in 1106 s
-    [flow] ci: synth-top passed in 46 s
-    [flow] ci: early-top passed in 90 s
-    [flow] ci: flow-top passed in 390 s
+    [flow] ci: flow-bank passed in 115 s
+    [flow] ci: equivalence-bank passed in 7 s
+    [flow] ci: early-bank passed in 79 s
+    [function] ci: function-top passed in 518 s
+    [function] ci: function-bank passed in 116 s
+    [function] ci: workload-entries passed in 6 s
+    [function] ci: reset-four-state passed in 1 s
+    [flow] ci: bank-views passed in 458 s
+    [flow] ci: synth-top passed in 22 s
+    [function] ci: park-contention passed in 57 s
+    [flow] ci: early-top passed in 48 s
+    [flow] ci: flow-top passed in 209 s
