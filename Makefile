@@ -259,7 +259,7 @@ signoff: all
 	for step in "signoff run signoff/amo_bank.toml" "signoff run signoff/salinas_amo.toml" \
 	  "$(MAKE_COMMAND) flat-timing" \
 	  "$(MAKE_COMMAND) scan-shift SCAN_STAGE=6_final" "$(MAKE_COMMAND) reset-four-state" \
-	  "$(MAKE_COMMAND) park-contention" "$(MAKE_COMMAND) grade-layers" \
+	  "$(MAKE_COMMAND) park-contention" "$(MAKE_COMMAND) clock-slew" "$(MAKE_COMMAND) grade-layers" \
 	  "$(MAKE_COMMAND) grade-layers-bad" "$(MAKE_COMMAND) handoff-tracks" "$(MAKE_COMMAND) handoff-tracks-bad" \
 	  "$(MAKE_COMMAND) targets" "$(MAKE_COMMAND) workload-routed"; do \
 	  echo "signoff: $$step"; $$step || failed="$$failed, $$step"; \

@@ -115,3 +115,26 @@ $(foreach level,$(LEVELS),$(eval $(call beside_rules,$(level))))
 
 .PHONY: timing-beside
 timing-beside: $(addprefix timing-beside-,$(LEVELS))
+
+# Clock-path slew of each routed level against the constraints' clock-path limit, at the slow corner in
+# both modes, one session each. Sign-off's electrical check does not hold the clock network to that limit.
+CLOCK_SLEW_DIR ?= $(BUILD_DIR)/clock_slew
+CLOCK_SLEW_CORNERS ?= slow
+
+define clock_slew_rules
+.PHONY: clock-slew-$(1)
+clock-slew-$(1): $(gate_libs)
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@failed=0; for corner in $(CLOCK_SLEW_CORNERS); do for mode in func shift; do \
+	  log=$(CLOCK_SLEW_DIR)/$(1)_$$$${mode}_$$$$corner.log; \
+	  $$(call open_script,$(1),scripts/check_clock_slew.tcl,CORNERS=$$$$corner SIGNOFF_MODE=$$$$mode \
+	    RUN_LOG_NAME_STEM=clock_slew_$$$${mode}_$$$$corner FINAL_LAYOUT=$$(FINAL_LAYOUT_$(1)) TIMING_GATE_LIBS=$(gate_libs_dir) \
+	    CLOCK_SLEW_SPEF=$(CLOCK_SLEW_DIR)/$(1)_$$$$corner.spef) > $$$$log 2>&1 || failed=1; \
+	  grep "^clock_slew:" $$$$log | grep -v "reading" || { tail -20 $$$$log; failed=1; }; \
+	  grep -q "^clock_slew: PASS" $$$$log || failed=1; \
+	done; done; exit $$$$failed
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_slew_rules,$(level))))
+
+.PHONY: clock-slew
+clock-slew: $(addprefix clock-slew-,$(LEVELS))

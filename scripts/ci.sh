@@ -55,6 +55,9 @@ flow_lane() {
   # Hold each level's constraints to the limits, the bank on its placed layout
   step early-bank signoff run signoff/amo_bank.toml --early build/amo_bank/results/asap7/amo_bank/base/3_place.def --out build/ci/early-bank
   step bank-views make views
+
+  # Hold the routed bank's clock network to the clock-path slew limit
+  step clock-slew-bank make clock-slew-amo_bank
   step synth-top make synth-salinas_amo
   step early-top signoff run signoff/salinas_amo.toml --early build/salinas_amo/synth/salinas_amo.v --out build/ci/early-top
 
@@ -72,8 +75,8 @@ sleep 1
 
 passed=$(grep -c '^pass ' "${results}")
 failed=$(grep -c '^FAIL ' "${results}")
-# Six steps in the function lane and seven in the flow lane; a step that never reported fails
-expected=13
+# Six steps in the function lane and eight in the flow lane; a step that never reported fails
+expected=14
 if [ $((passed + failed)) -ne "${expected}" ]; then
   echo "ci: FAIL, $((passed + failed)) of ${expected} steps reported"
   failed=$((failed + expected - passed - failed))
