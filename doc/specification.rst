@@ -997,7 +997,11 @@ top's. A bank's own tree is shorter than the top's behind the bank pins, so
 the banks' earliest registers otherwise lead the top's latest by more than
 the skew limit below.
 
-Clock transition is at most 40 ps under the grade. Sign-off holds the
+Clock transition is at most 40 ps under the grade, on every pin of the clock
+network: the grade sets it as the clock-path limit, and ``make clock-slew``
+holds each routed level to it at SS in both modes. A clock gate drives the
+root buffer of its branch, a ``BUFx12f``, whose input takes about 2.3 fF, so
+the gate is the x3 cell, not the x1. Sign-off holds the
 registers on port paths close to the mean clock arrival, which the port
 budgets count from.
 
@@ -1231,7 +1235,7 @@ Scan and test
 
 Every flop except the reset synchronizers is a scan flop on a chain of one
 clock. The flow swaps the flops and stitches the chains by location, and the
-RTL ties scan outputs low until then. Clock gates are ``ICGx1_ASAP7_75t_R``
+RTL ties scan outputs low until then. Clock gates are ``ICGx3_ASAP7_75t_R``
 behind ``amo_clock_gate``, with ``scan_en`` on their test enable. No chain
 ends on a synchronizer's first stage.
 
