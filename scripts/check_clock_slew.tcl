@@ -131,7 +131,7 @@ while {[llength $queue]} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
       # Through a buffer, inverter or clock gate to its output
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
@@ -155,6 +155,7 @@ if {![llength $pins]} {
 # Hold each pin to the tightest clock-path limit of its clocks
 set over {}
 set worst 0.0
+set worst_pin ""
 foreach name $pins {
   set pin [get_pins $name]
   set slew [get_property $pin slew_max]
@@ -173,13 +174,16 @@ foreach name $pins {
     fail "no clock at $name"
     continue
   }
-  set worst [expr {max($worst, $slew)}]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin $name
+  }
   if {$slew > $limit} {
     lappend over [list $name $slew $limit]
   }
 }
 set over [lsort -real -decreasing -index 1 $over]
-set summary "$level $mode $session_corner: [llength $pins] clock pins on [dict size $seen] nets, worst [format %.1f $worst] ps"
+set summary "$level $mode $session_corner: [llength $pins] clock pins on [dict size $seen] nets, worst [format %.1f $worst] ps at $worst_pin"
 if {[llength $over]} {
   fail "$summary, [llength $over] over the clock-path limit"
   foreach item [lrange $over 0 9] {
