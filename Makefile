@@ -98,7 +98,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Clock tree, routing and GDS of a level
 route_inputs = flow/$(1)/route.mk flow/$(1)/cts.tcl $(route_inputs_$(1)) flow/common/cts_repair.tcl flow/common/gated_trees.tcl tools/hooks/clock_layers.tcl tools/hooks/clock_first.tcl
-route_inputs_salinas_amo := flow/salinas_amo/bank_clocks.tcl
+route_inputs_salinas_amo := flow/salinas_amo/bank_clocks.tcl flow/common/clock_slew_repair.tcl
 final_inputs = flow/common/gds_without_dates.py
 
 # Routed timing in one OpenROAD session a corner and mode, from a stage's DEF, into

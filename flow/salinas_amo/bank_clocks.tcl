@@ -14,6 +14,9 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair the tree's clock-path slew first, since it moves arrivals
+source [file join [file dirname [info script]] .. common clock_slew_repair.tcl]
+
 set banks [get_cells -filter "ref_name == amo_bank" *]
 set latest {}
 foreach bank $banks {

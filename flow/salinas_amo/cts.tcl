@@ -17,3 +17,31 @@ puts "cts: $fixed spine repeaters fixed in place"
 
 # Branches behind the clock gates first
 source [file join [file dirname [info script]] .. common gated_trees.tcl]
+
+# Move each clock gate onto the root buffer of its branch, where the legalizer after the tree finds it
+# a free place. Placement had left gates up to 24 um from the root buffer that the branch builder puts
+# among their registers, and that wire from an x3 gate reached 42.1 ps at SS once routed, against the
+# 40-ps clock-path limit. The tree from the clock port is built after this, to the gates' new places.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $inst setLocation $x $y
+  incr moved
+}
+puts "cts: $moved clock gates moved onto the root buffers of their branches"
