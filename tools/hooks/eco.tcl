@@ -247,6 +247,24 @@ for {set round 1} {$round <= 2} {incr round} {
   set limits [eco_report "round $round of faster held drivers, [llength $swapped] swapped"]
 }
 
+# Route again, on new global routes, each held net that still misses a slew limit after the faster
+# flavours. On the top of commit 6a50da3 a spine net ran 101.6 um of wire, 57.5 um of it on M5, between
+# pins 53 um apart, and reached 85.3 ps at a repeater's input; routed again alone it gave 47.3 ps.
+set detours {}
+foreach name [eco_slew_violators] {
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]
+      && [[$iterm getNet] getName] ni $detours} {
+    lappend detours [[$iterm getNet] getName]
+  }
+}
+if {[llength $detours]} {
+  puts "eco: routing again on new global routes [llength $detours] held nets that miss a slew limit: [lrange $detours 0 9]"
+  eco_route $detours 1
+  eco_extract
+  set limits [eco_report "held nets routed again"]
+}
+
 # Write the layout for the routed timing, which reads it as DEF
 proc eco_write {} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
