@@ -185,9 +185,10 @@ transition inside the block is at most 40 ps.
 The block's Liberty carries its clock insertion delay as the minimum and
 maximum clock tree path from each clock pin. The figures below are those of
 a rising edge at the smallest input transition of the table, without
-derates. At an input transition of 40 ps each figure grows by 8 to 12 ps at
-SS. The top's tree balances its own registers to the clock arrival inside the
-banks, which the bank's view carries.
+derates, in the views of layout route-17. At an input transition of 40 ps
+each figure grows by about 7.6 ps at SS. The top's tree balances its own
+registers to the clock arrival inside the banks, which the bank's view
+carries.
 
 .. list-table:: Insertion delay in the Liberty views, ps
    :header-rows: 1
@@ -198,17 +199,17 @@ banks, which the bank's view carries.
      - TT
      - FF
    * - ``clk`` of the block
-     - 376.3 to 436.0
-     - 287.1 to 332.6
-     - 237.9 to 279.0
+     - 387.4 to 433.8
+     - 299.8 to 335.2
+     - 249.2 to 282.1
    * - ``reg_clk`` of the block
-     - 118.8 to 124.9
-     - 90.0 to 95.7
-     - 73.6 to 79.1
+     - 114.3 to 120.1
+     - 87.7 to 92.4
+     - 72.9 to 77.2
    * - ``clk`` of a bank
-     - 186.8 to 223.0
-     - 142.9 to 170.9
-     - 119.2 to 143.8
+     - 184.6 to 211.3
+     - 141.4 to 163.6
+     - 118.0 to 137.9
 
 The Liberty views hold no derates. Apply your chip's derates to their arcs,
 or, for the project's own grade, those of the written SDC of the corner.

@@ -982,8 +982,11 @@ in the channel's rows and reaches the register bridge, which the placer puts
 near the middle of the spine with the bridge's registers of both clocks.
 
 At both levels the branches behind the clock gates are built first, each on
-its own, and the tree from the clock port is built after them. That tree then
-counts the time behind each gate and puts the gate close to its registers.
+its own, of buffers alone, and the tree from the clock port is built after
+them. The stock flow copies each inverter of the clock network out to its
+loads after the branches are built, so an inverter in a branch would become
+one copy per leaf, all on one driver. The tree from the clock port counts
+the time behind each gate and puts the gate close to its registers.
 Built in one pass, the bank's gates stood near the root with their branches
 padded to the registers' arrival, and a bank's registers arrived about
 330 ps after its clock pin, against about 230 ps now.
@@ -1000,8 +1003,12 @@ the skew limit below.
 Clock transition is at most 40 ps under the grade, on every pin of the clock
 network: the grade sets it as the clock-path limit, and ``make clock-slew``
 holds each routed level to it at SS in both modes. A clock gate drives the
-root buffer of its branch, a ``BUFx12f``, whose input takes about 2.3 fF, so
-the gate is the x3 cell, not the x1. Sign-off holds the
+root buffer of its branch, a ``BUFx12f`` or larger, whose input takes 2.3 fF
+or more, so the gate is the x3 cell, not the x1. At the top the gates move
+onto their root buffers before the tree from the clock port is built, no wire
+of that tree runs more than 60 um between two of its cells, and its cells are
+then sized up until no pin of the tree passes 32 ps on the placement's
+estimate, which routing raises by up to about 11 ps. Sign-off holds the
 registers on port paths close to the mean clock arrival, which the port
 budgets count from.
 
@@ -1434,6 +1441,10 @@ project scripts run on the routed levels, outside sign-off:
      - that ``grade-layers`` fails, naming each fault, on copies of the
        routed levels with a clock segment moved off its layers and, at the
        top, a signal moved onto a reserved track
+   * - ``clock-slew``
+     - every pin of each level's clock network, drivers and loads, within
+       the constraints' clock-path transition limit at SS in both modes;
+       in CI for the bank
    * - ``handoff-tracks``
      - no M7 pin or obstruction of the top's hand-off LEF on a reserved M7
        track

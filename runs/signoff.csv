@@ -3,18 +3,18 @@ amo_bank,bench_cycles,5830
 amo_bank,bench_park_cycles_max,6
 amo_bank,bench_return_per_cycle,2
 amo_bank,bench_take_per_cycle,2
-amo_bank,cell_area_um2,5788.58
+amo_bank,cell_area_um2,5859.19
 amo_bank,core_area_um2,11536.9
 amo_bank,die_area_um2,11647.2
 amo_bank,excepted_endpoints,0
 amo_bank,exceptions,2
-amo_bank,hold_slack_ns,0.010433
+amo_bank,hold_slack_ns,0.010822
 amo_bank,period_ns,1.25
-amo_bank,power_mw,28.107
-amo_bank,setup_slack_ns,0.030705
-amo_bank,synth_cells,23590
+amo_bank,power_mw,28.1199
+amo_bank,setup_slack_ns,0.027958
+amo_bank,synth_cells,23526
 amo_bank,timed_endpoints,27712
-amo_bank,wire_length_um,211070
+amo_bank,wire_length_um,215553
 amo_bank_eco,bench_bank0_take_share,0.126
 amo_bank_eco,bench_bank1_take_share,0.126
 amo_bank_eco,bench_bank2_take_share,0.125
@@ -46,19 +46,19 @@ salinas_amo,bench_cycles,5830
 salinas_amo,bench_park_cycles_max,6
 salinas_amo,bench_return_per_cycle,2
 salinas_amo,bench_take_per_cycle,2
-salinas_amo,cell_area_um2,10283.6
+salinas_amo,cell_area_um2,10439.3
 salinas_amo,core_area_um2,141905
 salinas_amo,die_area_um2,142430
 salinas_amo,excepted_endpoints,4546
 salinas_amo,exceptions,12
-salinas_amo,hold_slack_ns,0.01112
+salinas_amo,hold_slack_ns,0.012206
 salinas_amo,max_delays_ns,11.25
 salinas_amo,period_ns,1.25
-salinas_amo,power_mw,239.307
-salinas_amo,setup_slack_ns,0.056774
-salinas_amo,synth_cells,26538
+salinas_amo,power_mw,239.731
+salinas_amo,setup_slack_ns,0.066686
+salinas_amo,synth_cells,26625
 salinas_amo,timed_endpoints,35570
-salinas_amo,wire_length_um,1.17572e+06
+salinas_amo,wire_length_um,1.22161e+06
 salinas_amo_eco,bench_bank0_take_share,0.126
 salinas_amo_eco,bench_bank1_take_share,0.126
 salinas_amo_eco,bench_bank2_take_share,0.125
