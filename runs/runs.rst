@@ -155,8 +155,9 @@ Landing checks
 ``.ci/run`` on a clean clone of commit ``517da62`` with an empty home: 14 passed, 0 failed, both
 lanes in 1,260 s, beside the top's layout stages of route-17 and the start of its sign-off, so the
 machine was shared. ``clock-slew-bank`` joined the flow lane after the bank views and took 118 s.
-The commits after ``517da62`` change documents and records only. The run of commit ``8f57956``,
-alone on this machine, took 939 s. Each step's time in the run of ``517da62``::
+The commits after ``517da62`` change documents and records only; a clean clone of commit
+``1b6c5f1``, alone on this machine, passed 14 of 14 in 1,128 s. The run of commit ``8f57956``, alone,
+took 939 s. Each step's time in the run of ``517da62``::
 
     [function] ci: model passed in 0 s
     [flow] ci: flow-bank passed in 154 s
